@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 48,000 cells; this ceiling is twice that
-cells = 96000
+# Planned size, from the first synthesis at the largest stash depth, is
+# about 26,000 cells; this ceiling is twice that
+cells = 52000
 
 [limits]
 # 3% per rail at 1.25 times peak-workload power. Static drop is linear in
@@ -82,3 +83,8 @@ max = 112
 [[goal]]
 figure = "bench_lookups_lost"
 max = 0
+
+# Outline, fixed at RTL freeze: die 160.272 x 196.560 um
+[[goal]]
+figure = "die_area_um2"
+max = 31503.1
