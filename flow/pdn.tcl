@@ -41,18 +41,25 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.608 -pitch 21.6 -offset 2.0
 
 # Build the mesh under the bumps
-# Straps of each net repeat every 10 um, a fifth of the bump pitch. The M9
-# straps are aligned so that every VDD pad covers two VDD straps (5 um each
-# side of its centre) and every VSS pad one VSS strap, because VDD is the
-# rail that lost a bump.
+# Each net's straps repeat six times a bump pitch (8.333 um), VDD and VSS
+# interleaved. With the pattern anchored 2.083 um east and north of a bump,
+# every 16 um pad covers two straps of its own net on M9, and two on M8,
+# whichever rail the pad is.
 set bump_pitch 50.0
+set mesh_pitch [expr {$bump_pitch / 6.0}]
+set mesh_width 1.6
+set mesh_spacing [expr {floor(($mesh_pitch / 2.0 - $mesh_width) * 1000.0) / 1000.0}]
 set anchor_x [expr {([$keepout xMin] + [$keepout xMax]) / 2.0 / $dbu}]
 set anchor_y [expr {([$keepout yMin] + [$keepout yMax]) / 2.0 / $dbu}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set m9_offset [expr {fmod($anchor_x - 5.0 - $core_left, 10.0)}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset \
-  -starts_with POWER
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m9_offset [format %.3f [expr {fmod($anchor_x + $mesh_pitch / 4.0 - $core_left, $mesh_pitch)}]]
+set m8_offset [format %.3f [expr {fmod($anchor_y + $mesh_pitch / 4.0 - $core_bottom, $mesh_pitch)}]]
+set mesh_pitch [format %.3f $mesh_pitch]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $m9_offset -starts_with POWER
 
 # Join the layers
 # pdngen's default via arrays break the cut spacing above M6: V6 and V7
@@ -64,10 +71,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the macro supply pins
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64} \
+# Reach the bank supply pins
+define_pdn_grid -name banks -macro -cells {fakeram_256x128} \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# Reach the queue supply pins
+# The queue draws 5 mW on an eighth of a bank's area, so the core straps
+# alone left its pins the worst point of both rails. Its own grid has four
+# times the M5 straps and two M7 straps of each net, which gives it more
+# strap per milliwatt than a bank at both levels.
+define_pdn_grid -name queue -macro -cells {fakeregfile_128x64} \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid queue -layer M7 -width 0.544 -spacing 0.608 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}
+add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid queue -layers {M7 M8} -cut_pitch 0.078
 
 # Straps that straddle a macro's edge meet the ends of its M4 pins, where
 # no via fits. PDN-0110 reports each of them, and the straps fully over the
