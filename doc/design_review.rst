@@ -89,9 +89,13 @@ the final netlist. Findings DR-7 to DR-9 and DR-11 are judged by the sign-off ru
      - A macro clock lead of 50 ps built at the slow corner shrinks to about 27 ps at the fast corner,
        where the 50 ps macro hold binds, so every macro input needs hold buffers (about 6,000 cells).
      - Medium
-     - The lead is at least 45 ps at the fast corner after OCV.
-     - Open for the queue. The eight banks lead by more than 45 ps at the fast corner; the queue leads by
-       41.1 ps, and its inputs carry hold buffers instead. Hold at every macro pin passes in sign-off.
+     - The banks lead by at least 45 ps at the fast corner after OCV. The queue is held to 20 ps: its
+       write-data inputs end the worst setup paths of the block, and in run signoff_r3 its 144 inputs
+       had no hold buffer and +52.7 ps of hold slack at the fast corner with leads of 42.6 and 52.0 ps.
+     - Own check ``clock-trees`` holds each bank to 45 ps and the queue to 20 ps. In run signoff_r3 it
+       failed on bank 2 (41.1 ps), whose clock buffer was fed through two repeaters that gained 0.9 ps at
+       the clock-tree stage and lost 12.7 ps in routing; the clock-tree stage now keeps such a chain only
+       for a gain of 10 ps or more.
    * - DR-9
      - With one shift clock on both clock ports, the short ring tree and the core tree of about 300 ps make
        every ring-to-core crossing a same-clock hold path in shift mode, and repair with the functional

@@ -268,6 +268,29 @@ set lead_target 60.0
 set lead_floor 45.0
 set taps [lsort -real -index 1 $taps]
 
+# The queue is held to a smaller lead
+# Its write-data inputs end the block's worst setup paths, and its clock
+# pins need no more than 20 ps of lead for hold without buffers.
+set queue_master fakeregfile_128x64
+set queue_lead_target 30.0
+set queue_lead_floor 20.0
+
+proc lead_target_of {macro_name} {
+  global block queue_master lead_target queue_lead_target
+  if {[[[$block findInst $macro_name] getMaster] getName] eq $queue_master} {
+    return $queue_lead_target
+  }
+  return $lead_target
+}
+
+proc lead_floor_of {macro_name} {
+  global block queue_master lead_floor queue_lead_floor
+  if {[[[$block findInst $macro_name] getMaster] getName] eq $queue_master} {
+    return $queue_lead_floor
+  }
+  return $lead_floor
+}
+
 proc pick_tap {taps latest pin_x pin_y} {
   set best [lindex $taps 0]
   foreach tap $taps {
@@ -312,7 +335,7 @@ foreach macro_name [lsort -dictionary [dict keys $macros]] {
     set buffer_x [expr {[$macro_box xMax] / double($dbu) + 3.0}]
   }
   set registers [min_register_latency [macro_drivers $macro_name] fast]
-  set tap [pick_tap $taps [expr {$registers - $lead_target - 20.0}] $pin_x $pin_y]
+  set tap [pick_tap $taps [expr {$registers - [lead_target_of $macro_name] - 20.0}] $pin_x $pin_y]
 
   set buffer_master [[ord::get_db] findMaster [expr {[llength $pins] > 1 ? "BUFx16f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
   set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$macro_index]
@@ -334,7 +357,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
   foreach macro_name [dict keys $hangs] {
     lassign [dict get $hangs $macro_name] buffer pin_x pin_y tap
-    set missing [expr {$lead_target - [macro_lead $macro_name fast]}]
+    set missing [expr {[lead_target_of $macro_name] - [macro_lead $macro_name fast]}]
     if {$missing <= 5.0} {
       continue
     }
@@ -352,7 +375,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # from its tap. For a macro still more than 5 ps short, the buffer is fed
 # from the earliest tap through BUFx16f repeaters no more than 30 um
 # apart on the straight line between them. The chain is kept only if the
-# lead grows.
+# lead grows by 10 ps or more: on the third layout a chain kept for 0.9 ps
+# lost 12.7 ps in routing, while the leads of the banks on plain taps moved
+# by -0.3 to +10 ps.
 set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set repeaters 0
 
@@ -397,13 +422,13 @@ proc unchain_macro {buffer chain tap} {
 foreach macro_name [lsort -dictionary [dict keys $hangs]] {
   lassign [dict get $hangs $macro_name] buffer pin_x pin_y tap
   set lead [macro_lead $macro_name fast]
-  if {$lead >= $lead_target - 5.0} {
+  if {$lead >= [lead_target_of $macro_name] - 5.0} {
     continue
   }
   set chain [chain_macro $buffer [lindex $taps 0] $pin_x $pin_y]
   estimate_parasitics -placement
   set chained [macro_lead $macro_name fast]
-  if {$chained > $lead} {
+  if {$chained >= $lead + 10.0} {
     dict set hangs $macro_name [list $buffer $pin_x $pin_y [lindex $taps 0]]
     puts [format "CTS: %s fed through %d repeaters, lead %.1f ps at fast, was %.1f ps" \
       $macro_name [expr {[llength $chain] / 2}] $chained $lead]
@@ -434,12 +459,12 @@ foreach macro_name [lsort -dictionary [dict keys $macros]] {
   set lead [macro_lead $macro_name fast]
   puts [format "CTS: %s leads its registers by %.1f ps at fast, %.1f ps at slow" \
     $macro_name $lead [macro_lead $macro_name slow]]
-  if {$lead < $lead_floor} {
+  if {$lead < [lead_floor_of $macro_name]} {
     lappend short_leads $macro_name
   }
 }
 if {[llength $short_leads] > 0} {
-  puts "CTS: lead under $lead_floor ps at fast for [join $short_leads {, }]"
+  puts "CTS: lead under its floor at fast for [join $short_leads {, }]"
 }
 
 # Retime the ports against the built tree

@@ -29,14 +29,12 @@ read_sdc constraints/shift.sdc
 # gated registers missed hold by up to 61 ps for that reason. The case is
 # therefore moved from the port to the SE pins of the scan flip-flops, so
 # that the gates pass the clock.
+# The pins are found through their cells, since a pin path built from an
+# instance name with escaped brackets matches nothing: the first version
+# held 91 of 4,007 flip-flops this way.
 unset_case_analysis [get_ports scan_en]
-set scan_enables {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend scan_enables [$inst getName]/SE
-  }
-}
-set_case_analysis 1 [get_pins $scan_enables]
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+set_case_analysis 1 $scan_enables
 puts "CTS shift: scan enable held at [llength $scan_enables] flip-flops"
 estimate_parasitics -placement
 report_stage_timing "CTS shift before repair"
@@ -45,12 +43,14 @@ report_stage_timing "CTS shift before repair"
 # The functional SDC cannot be read again in this session, since its port
 # delays name other clocks, so shift mode gets a session of its own.
 # No later stage repairs shift-mode hold. The margin is 10 ps, as in the
-# functional repair, except on the scan inputs: their budget counts from
-# the register nearest the mean clock arrival, which sign-off picks again
-# on the routed tree, so here their minimum input delay is lowered by
-# 15 ps for the repair alone. A 20 ps margin on every path took 2,132
+# functional repair, except on the scan inputs. Their wires are long, and
+# the placement estimate reads about twice the capacitance that extraction
+# finds on them, so their hold fell by up to 57.1 ps at SS from here to
+# sign-off over the second and third layouts (16 inputs each), while global
+# route read them no closer. Their minimum input delay is therefore lowered
+# by 55 ps for the repair alone. A 20 ps margin on every path took 2,132
 # hold buffers. Shift setup has over 1 ns to spare.
-set_input_delay {*}[at_mean_arrival scan_clk] -min -15 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min -55 [get_ports {scan_in[*]}]
 set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 set before [llength [$block getInsts]]

@@ -4,6 +4,7 @@ set odb $::env(CHECK_ODB)
 set check_corner $::env(CHECK_CORNER)
 set out_dir $::env(CHECK_OUT)
 set lead_min_ps 45.0
+set queue_lead_min_ps 20.0
 file mkdir $out_dir
 set failures {}
 
@@ -129,9 +130,9 @@ set register_names [dict create]
 foreach pin $core_registers {
   dict set register_names [get_full_name $pin] 1
 }
-set worst_lead Inf
+set short_leads {}
 puts "clock_trees: macro clock lead at the $check_corner corner, after OCV"
-puts [format "clock_trees:   %-57s %8s %9s %8s %8s" "macro clock pin" "macro ps" "launch ps" launches "lead ps"]
+puts [format "clock_trees:   %-57s %8s %9s %8s %8s %8s" "macro clock pin" "macro ps" "launch ps" launches "lead ps" "min ps"]
 foreach cell $macro_cells {
   set clock_pins [get_pins -of_objects $cell -filter "name == clk || name == rclk || name == wclk"]
   foreach clock_pin $clock_pins {
@@ -156,13 +157,16 @@ foreach cell $macro_cells {
       continue
     }
     set lead [expr {$launch_early - $macro_late}]
-    set worst_lead [expr {min($worst_lead, $lead)}]
-    puts [format "clock_trees:   %-57s %8.1f %9.1f %8d %8.1f" $name $macro_late $launch_early $launches $lead]
+    set lead_min [expr {[get_property $cell ref_name] eq "fakeregfile_128x64" ? $queue_lead_min_ps : $lead_min_ps}]
+    if {$lead < $lead_min} {
+      lappend short_leads [format "%s %.1f ps below %.0f ps" $name $lead $lead_min]
+    }
+    puts [format "clock_trees:   %-57s %8.1f %9.1f %8d %8.1f %8.1f" $name $macro_late $launch_early $launches $lead $lead_min]
   }
 }
 if {$check_corner eq "fast"} {
-  if {$worst_lead < $lead_min_ps} {
-    lappend failures [format "macro clock lead %.1f ps at the fast corner, below %.0f ps" $worst_lead $lead_min_ps]
+  foreach short $short_leads {
+    lappend failures "macro clock lead of $short at the fast corner"
   }
 } else {
   puts "clock_trees: the lead is judged at the fast corner only"
