@@ -20,10 +20,11 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # Limits for going on to detailed routing
-# Setup at global route reads 20 to 45 ps worse than after detailed routing
-# and extraction, and the ECO round can win back a few tens of ps more, so
-# a WNS down to -100 ps at the slow corner is still worth routing.
-set setup_stop -100.0
+# From global route to the routed layout's extraction, setup at SS moved by
+# +48.2 ps on the second layout and -12.3 ps on the third, where the ECO
+# round's Vt swap then won back 45.8 ps. A WNS below -25 ps, twice the
+# worst loss measured, is not routed.
+set setup_stop -25.0
 
 # Set the routing layers
 # M1 holds the cell pins and rails and is reached by pin access only. M8
@@ -31,11 +32,13 @@ set setup_stop -100.0
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Reserve routing resources
-# With these adjustments the first global route had no overflow, and its
-# congestion map had M3 fullest at 33% of its tracks, M2 at 20% and M7 at
-# 5%. The larger reserve on M2 and M3 leaves room for pin access around
-# the rows and the bank pins, where detailed routing spends its time.
-foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.15 M7 0.15} {
+# On the third layout the detailed router spent 45 of its 60 minutes in
+# the first three passes, and most of their markers were on M2 and M3
+# (3,417 end-of-line keep-out and 1,095 short markers on M2 after the first
+# pass), while M7 carried 17 mm of 367 mm of wire. The reserve on M2 and M3
+# is therefore raised, to leave them to pin access around the rows and the
+# bank pins and to move the long wires of the compare channel up.
+foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.30 M5 0.25 M6 0.15 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -69,8 +72,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 # Hold keeps a 12 ps margin: with 5 ps, the extraction of the second
-# layout read six command and key input paths 2 to 3 ps short at FF.
+# layout read six command and key input paths 2 to 3 ps short at FF. The
+# key and command inputs get 10 ps more for the repair alone: on the third
+# layout they ended 4 to 8 ps short of the margin here and lost another
+# 2.6 ps by sign-off, where cmd_entry[109] held +1.5 ps at FF.
+set data_inputs [get_ports -filter "direction == input" {key_* cmd_*}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -10 $data_inputs
 repair_timing -hold -hold_margin 12 -allow_setup_violations
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $data_inputs
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
