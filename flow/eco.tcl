@@ -1,15 +1,11 @@
-# Nadir-EMT ECO round on the routed layout
+# Nadir-EMT ECO Vt swap
 #
-# A metal-free round: cells on setup paths short of the margin, and the
+# The metal-free step of the ECO round, after the hold repair of
+# flow/eco_reroute.tcl: cells on setup paths short of the margin, and the
 # drivers of nets over the slew margin, change from LVT to the SLVT cell of
 # the same name. Both flavours share each cell's footprint and pins, so no
-# cell moves and no wire changes, and the extracted parasitics of the
-# finished layout stay valid. Hold and other misses that need new cells are
-# reported and left to the flow's stages.
-#
-# Rerouting rounds were tried first (runs/005_eco_round.rst): keeping the
-# untouched wires, the detailed router did not converge, and taking up every
-# wire cost a whole detailed route.
+# cell moves and no wire changes, and the extraction of the rerouted layout
+# stays valid for the result.
 
 set flow_dir [file dirname [info script]]
 set out_dir build/nadir_emt
@@ -17,7 +13,7 @@ if {[info exists ::env(PNR_DIR)]} {
   set out_dir $::env(PNR_DIR)
 }
 
-read_db $out_dir/6_final.odb
+read_db $out_dir/7_1_eco_route.odb
 source $flow_dir/platform.tcl
 source $flow_dir/clock_report.tcl
 set block [ord::get_db_block]
@@ -31,12 +27,12 @@ set setup_margin 15.0
 set slew_margin_ps 290
 set max_passes 6
 
-# Time the finished layout
+# Time the rerouted layout
 # flow/eco_extract.tcl extracts it in a session of its own, and the SPEF
 # is read once per corner. The SDC is read after it, so that the port
 # budgets count from the same register as in sign-off.
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/7_eco.spef
+  read_spef -corner $corner $out_dir/7_1_eco_route.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

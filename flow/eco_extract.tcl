@@ -1,4 +1,4 @@
-# Nadir-EMT extraction of the finished layout for the ECO round
+# Nadir-EMT extraction for the ECO round
 #
 # A session of its own: the extraction reorders each net's wire in the
 # database, and a database written after it lost its patches and via
@@ -10,9 +10,13 @@ set out_dir build/nadir_emt
 if {[info exists ::env(PNR_DIR)]} {
   set out_dir $::env(PNR_DIR)
 }
+set stage 6_final
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
+  set stage $::env(ECO_STAGE)
+}
 
-read_db $out_dir/6_final.odb
+read_db $out_dir/$stage.odb
 source $flow_dir/platform.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/7_eco.spef
-puts "ECO extraction: wrote $out_dir/7_eco.spef"
+write_spef $out_dir/$stage.spef
+puts "ECO extraction: wrote $out_dir/$stage.spef"
