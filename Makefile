@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish eco congestion bench model ci signoff early handoff power-sources check-power-sources clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco congestion bench model ci signoff early handoff handoff-ir paths power-sources check-power-sources clean FORCE
 
 DESIGN := nadir_emt
 THREADS ?= 8
@@ -87,17 +87,24 @@ check-power-sources: $(PDN_ODB)
 include tests/checks/checks.mk
 
 # Sign-off
-# The command judges the ECO round's layout, which the own checks read too.
+# The command judges the ECO round's layout, which the own checks read too,
+# and compares the committed hand-off views with the ones just written.
 # The command and the own checks all run, and the target fails where any fails.
 # The four-state check reads the final netlist and cell models that the scan
 # shift check writes.
-signoff: eco check-power-sources
+signoff: eco check-power-sources handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-ir || status=1; \
 	tests/xcheck/run_xcheck.sh sim/sram_fault_pkg.sv sim/ICGx1_ASAP7_75t_L.sv sim/fakeram_256x128.sv \
 	  sim/fakeregfile_128x64.sv $(CHECKS_DIR)/scan_shift/cells.v $(CHECKS_DIR)/scan_shift/netlist.v || status=1; \
 	exit $$status
+
+# Worst paths of the sign-off run for the run record
+RUN ?= signoff
+paths:
+	$(PYTHON) flow/worst_paths.py --signoff $(SIGNOFF_OUT) --run $(RUN) --out runs/paths.txt
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early

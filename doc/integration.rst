@@ -5,44 +5,44 @@ Nadir-EMT is hardened flat as one block, ``nadir_emt``, and you place it 64 time
 each of the four exact-match stages of each of the sixteen pipes. Every copy is identical and has its own
 register-ring node, clocks, resets, scan chains and supply bumps. What the block does at its ports and
 registers is specified in the interface document (``doc/interface.rst``), and how it is built in the
-specification (``doc/specification.rst``). This document lists what you need to place, connect, feed and
-time it in the chip.
+specification (``doc/specification.rst``). This document gives what you need to place, connect, feed,
+time and test it in the chip.
+
+Figures marked signoff_r3 come from the third layout, built by ``make signoff`` and judged in the sign-off
+run of that name. They will change with the final layout, and the files listed below always hold the
+figures of the layout that they were written from.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database of the block (after its ECO round) into
-``build/handoff/``.
+``make handoff`` writes the views from the block's final database (after its ECO round) into
+``build/handoff/``. The abstract, the two Liberty views and the pin table are also committed under
+``views/``, each with a first line that names the target that wrote it. Every sign-off run compares the
+committed copies with the ones just built, so the committed views always belong to the signed layout.
 
-============================== ==============================================================================
-File                           Content
-============================== ==============================================================================
-``nadir_emt.gds``              Layout
-``nadir_emt.lef``              Abstract, with the occupied routing layers blocked
-``nadir_emt_slow.lib``         Timing model at the slow corner (SS, 0.63 V, 100 C)
-``nadir_emt_fast.lib``         Timing model at the fast corner (FF)
-``nadir_emt.v``                Gate-level netlist without filler cells
-``nadir_emt_slow.spef``        Parasitics, named to match the slow timing model
-``nadir_emt_fast.spef``        Parasitics, named to match the fast timing model
-``nadir_emt.sdc``              Functional-mode constraints of the block
-``nadir_emt_pins.txt``         Pin order: name, side, layer and centre of every pin, side by side along
-                               each edge
-============================== ==============================================================================
+=============================== =============================================================================
+File                            Content
+=============================== =============================================================================
+``nadir_emt.gds``               Layout
+``nadir_emt.lef``               Abstract with the L-shaped outline, the keep-out free on every layer
+``nadir_emt_slow.lib``          Timing model at the slow corner (SS, 0.63 V, 100 C)
+``nadir_emt_fast.lib``          Timing model at the fast corner (FF)
+``nadir_emt.v``                 Gate-level netlist without physical-only cells
+``nadir_emt_slow.spef``         Parasitics, named to match the slow timing model
+``nadir_emt_fast.spef``         Parasitics, named to match the fast timing model
+``nadir_emt_func.sdc``          Functional-mode constraints, each port budget a plain number on its clock
+``nadir_emt_shift.sdc``         Scan shift constraints, written the same way
+``nadir_emt_mbist.sdc``         Memory BIST constraints, written the same way
+``nadir_emt_pins.txt``          Pin order: name, direction, side, layer, centre and clock of every signal pin
+``nadir_emt_clocks.txt``        Clock insertion delays at SS, TT and FF, and the latency of the port budgets
+``nadir_emt_scan_chains.tsv``   Scan chain order
+``ir/``                         Static IR map at 1.25 times peak power, written by ``make handoff-ir``
+=============================== =============================================================================
 
-The kit has one set of extraction rules, so both SPEF files hold the same values. The constraints of the
-shift and MBIST modes stay in ``constraints/`` and are not part of the hand-off. The order of the scan
-chains is written by placement to ``build/nadir_emt/scan_chains.tsv``. The static IR map at 1.25 times peak
-power is written by the project's IR-map check to ``build/checks/ir_map/``, after a sign-off run with power.
-
-Timing models
-~~~~~~~~~~~~~
-
-Each Liberty view is written in a session of its own with only its corner loaded, because with both
-corners loaded the fast view takes the slow clock-to-output. The views are written from a copy of the
-functional SDC without ``set_driving_cell``. The model would otherwise count the block's assumed driver into
-every input arc, and you add your own drivers on top. The SRAM macros have typical-only Liberty views, so
-every arc that passes through a macro is an estimate at both corners. The models cover the functional mode
-only.
+The netlist leaves out every cell without a signal pin (fillers of both threshold flavours and taps), and
+``make handoff`` stops if a cell that stays has no Liberty view. Each Liberty view is written from this
+netlist after it has been read and linked in OpenSTA against the kit's Liberty at that corner. The IR map
+needs a sign-off run with power, so ``make handoff-ir`` is run after sign-off and the project's IR-map check.
 
 Outline and keep-out
 --------------------
@@ -52,6 +52,14 @@ um keep-out at the northeast corner of the die, from (136.272, 172.560) to (160.
 for the pipe's process and thermal monitor. It is a hard placement and routing blockage on every layer of
 the block, the power mesh included, so you place the monitor there. Signals of the block use M1 to M7, and
 M8 and M9 carry only its power mesh.
+
+The abstract blocks the whole L-shaped footprint on every layer that the block occupies, and nothing on any
+layer inside the keep-out. Its outline is an OVERLAP shape of two rectangles, placed last in the
+obstructions. The kit's technology LEF has the OVERLAP layer commented out, so OpenROAD reads the abstract
+with one warning (ODB-0176) and drops only the outline, while the obstructions on the routing layers still
+leave the corner open. Add ``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP`` to your technology LEF to keep the
+outline. The project's check ``make lef-abstract`` fails if any shape of the abstract enters the corner or
+if a pin differs from the layout in name, direction, layer or position.
 
 Pins
 ----
@@ -68,6 +76,10 @@ Pins                                                Side    Position
 ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``  South   East of the command pins
 ``ring_*``, ``ring_clk``, ``ring_rst_n``            North   Between the tables and the keep-out
 =================================================== ======= ================================================
+
+The pin table gives each pin's exact centre and layer (M4 on the west and east sides, M5 on the south and
+north sides) and the clock that its budget is on. A scan pin is on ``scan_clk``, and a reset pin is marked
+asynchronous. The supply pins are the M9 straps described under "Supply and bumps".
 
 The port budgets, drivers and loads that the block was closed against are given in the specification under
 "Timing budgets". The command and status outputs were closed with 10 fF of load and the others with 4 fF.
@@ -90,6 +102,100 @@ may rise in either order. A domain's ports are closed until the fifth edge of it
 rises, and the command port opens at edge 261 after a core reset, when the bank clear has ended. The
 interface document gives what a reset of each domain alone does.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the arrival of the rising clock edge at the register clock pins and at the macro clock pins,
+measured from the edge at the input of the pin's driver, with the constraints' ``BUFx2_ASAP7_75t_L`` driving
+the pin and without derates. Clock gates are not counted as sinks. The core clock pin has 19.1 fF of load
+(the model's pin capacitance), and the buffer takes about 50 ps of the core tree's delay to drive it, which
+a stronger driver of yours gives back.
+
+======== ============= ================ ======= ========= ========= =========
+Corner   Tree          Sinks            Count   Min ps    Mean ps   Max ps
+======== ============= ================ ======= ========= ========= =========
+SS       ``core_clk``  Registers        3,898   289.7     327.8     361.2
+SS       ``core_clk``  Macro clocks     10      145.6     166.5     206.4
+SS       ``ring_clk``  Registers        112     316.9     320.7     326.8
+TT       ``core_clk``  Registers        3,898   212.7     241.5     267.3
+TT       ``core_clk``  Macro clocks     10      98.6      118.9     149.1
+TT       ``ring_clk``  Registers        112     227.1     229.6     233.4
+FF       ``core_clk``  Registers        3,898   170.1     194.1     215.6
+FF       ``core_clk``  Macro clocks     10      73.1      92.7      117.5
+FF       ``ring_clk``  Registers        112     175.7     178.4     181.2
+======== ============= ================ ======= ========= ========= =========
+
+Figures of signoff_r3. The 3,898 core registers include the lockup latches, and the 10 macro pins are the
+eight bank clocks and the queue's read and write clocks. The macros are clocked ahead of the registers on
+purpose, as the specification derives under "Macro clock". The ring tree is built to the core tree's
+delay, because both trees take one clock in shift mode.
+
+Every port budget counts from the mean clock arrival at the block's registers, with the 5% derates of the
+constraints, as sign-off measures it. The hand-off constraints resolve each budget to a plain number at the
+clock pin: an input delay is the budget plus this latency, and an output delay is the budget less it. Setup
+budgets take the latency at SS and hold budgets the latency at FF, where each check binds.
+
+========== ========== ========== ========== ==============================================
+Clock      SS         TT         FF         Used in
+========== ========== ========== ========== ==============================================
+core_clk   319.2 ps   235.5 ps   189.5 ps   Key, result, command and status budgets
+ring_clk   309.9 ps   222.6 ps   173.4 ps   Ring budgets
+scan_clk   318.9 ps   \-         189.1 ps   Every port budget in shift mode
+========== ========== ========== ========== ==============================================
+
+Figures of signoff_r3. For example, the key's 450 ps budget becomes ``set_input_delay -max 769.2`` and its
+hold budget of 0 becomes ``-min 189.5`` on ``core_clk``. Timed at the other corner, each budget is off by
+the difference of the two latencies, about 130 ps (137 ps on the ring clock), tighter for an input and
+looser for an output. Use the files for setup at SS and hold at FF, or take the budgets from the
+specification and add the latency of the corner that you time.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own with only its corner loaded, because with both
+corners loaded the fast view takes the slow clock-to-output. Its arcs count from the block's clock pin. The
+views are written without ``set_driving_cell``, because the model would otherwise count the assumed driver
+into every arc, the clock pin's included, and you add your own drivers on top. OpenSTA sets the
+constraints' derates aside while it writes a model, so the arcs carry none. The models cover the functional
+mode only.
+
+Each model was compared once with sign-off's port slack on the same layout and corner by the project's
+check ``make liberty-ports``. It applies sign-off's budgets, latency, uncertainty and loads to the model's
+setup and hold at each input and its clock-to-output at each output, and compares the slack that results
+with sign-off's slack at that port. The check fails if a budgeted port lacks its arc or its slack. Its
+per-port table is written to ``build/checks/liberty_ports/``.
+
+=========================== ======= ======= =============== ============ ================================
+Interface                   Check   Corner  Sign-off worst  Model worst  Model less sign-off, per port
+=========================== ======= ======= =============== ============ ================================
+Key in                      Setup   SS      335.3 ps        335.3 ps     -1.0 to +15.2 ps
+Key in                      Hold    FF      19.5 ps         63.3 ps      +39.7 to +49.0 ps
+Command in                  Setup   SS      153.0 ps        155.7 ps     -4.6 to +2.8 ps
+Command in                  Hold    FF      1.5 ps          48.3 ps      +46.2 to +50.4 ps
+Ring in                     Setup   SS      3,685.9 ps      3,733.8 ps   +46.6 to +47.9 ps
+Ring in                     Hold    FF      12.0 ps         38.1 ps      +25.8 to +28.3 ps
+Result out                  Setup   SS      349.6 ps        411.1 ps     +58.2 to +61.7 ps
+Result out                  Hold    FF      63.3 ps         51.9 ps      -14.0 to -9.5 ps
+Status and cmd_ready out    Setup   SS      271.7 ps        338.1 ps     +60.2 to +66.4 ps
+Status and cmd_ready out    Hold    FF      77.2 ps         65.6 ps      -11.5 to -10.0 ps
+Ring out                    Setup   SS      3,822.4 ps      3,827.5 ps   +2.8 to +5.2 ps
+Ring out                    Hold    FF      40.8 ps         45.3 ps      +4.5 to +5.7 ps
+=========================== ======= ======= =============== ============ ================================
+
+Figures of signoff_r3, from the views of that layout. No port arc passes through an SRAM macro, so no arc
+of this table rests on the typical-only macro views. The eight reserved inputs ``cmd_entry[127:120]`` are
+unread and have no arc.
+
+The differences are even within each interface, and they come from what the model leaves out. The model
+takes the clock pin's edge as ideal, so it loses the 50 ps that the ``BUFx2`` driver adds to the core
+tree in sign-off (5 ps on the ring clock, whose pin drives one small buffer). That makes the model's
+clock-to-output earlier and its input hold smaller. The model also carries no derates, and each output has
+one clock-to-output, the latest, which sets its hold slack below sign-off's. In your analysis, drive the
+clock pins from your own tree, apply your own derates to the model as to the rest of the chip, and count
+each output pin's capacitance in the model (the block's own wire to the pin, up to 11 fF) into the load of
+its clock-to-output table, as this comparison does. Input hold is where the model reads most optimistic,
+by up to 50 ps.
+
 Supply and bumps
 ----------------
 
@@ -97,22 +203,71 @@ The block carries its own M8 and M9 mesh under a 50 um checkerboard of bumps, VD
 grid is anchored on a VDD bump site over the centre of the keep-out at (148.272, 184.560) um from the
 block's lower left corner. That bump belongs to the monitor's own supply and does not connect to the block.
 The other bump sites fall at x = 48.272, 98.272 and 148.272 um and y = 34.560, 84.560, 134.560 and 184.560
-um, which gives 5 VDD and 6 VSS bumps for the block. You must place each copy so that the chip's bumps land
-on these sites with the same polarity.
+um, which gives 5 VDD and 6 VSS bumps for the block.
+
+In signoff_r3 the M9 straps run north to south, 1.6 um wide, each net every 10 um: VDD centred at x =
+3.272 + 10\ *k* um and VSS at x = 8.272 + 10\ *k* um, for *k* = 0 to 15. They reach from y = 1.071 to
+195.489 um, and the three pairs east of x = 136.272 um stop at y = 171.560 um below the keep-out. The M8
+straps run east to west at the same pitch, VDD at y = 8.08 + 10\ *k* um and VSS at y = 3.08 + 10\ *k* um.
+A VSS strap lies under the centre of every bump column, with a VDD strap 5 um either side. The straps are
+the VDD and VSS pins of the abstract, which give their exact positions for the layout that you receive.
+
+The straps end 1.07 um inside the die edge, so the pipe's grid cannot join them by abutment. It meets the
+block only through the chip's bump pads on M9, one on each of the 11 sites, at least 16 um square and
+centred on the site. Such a pad covers the VSS strap and the two VDD straps beside it, and it connects to
+those of its own net. You must place each copy so that the chip's bumps land on these sites with the same
+polarity, which holds for a step of a multiple of 100 um along one axis or of 50 um along both. Copies on a
+200 x 200 um pitch, for example, keep 39.7 um and 3.4 um of space between neighbours.
 
 Static IR drop adds up across the levels. The block's own drop, from its bumps down to its cells, is held
-to 3% of the supply on each rail at 1.25 times its peak-workload power. Whatever the package and the chip
-drop above the bumps comes on top of that, so the chip's budget must leave the block's 3% aside.
+to 3% of the supply on each rail at 1.25 times its peak-workload power, and that 3% is the block's whole
+share. Whatever the package, the bumps and the chip drop above the block's pads comes on top, so the chip's
+budget must leave the block's 3% aside. The measured drop already holds the 25% margin: in signoff_r3 the
+drop at 1.25 times peak was 2.19% on VDD (15.4 mV) and 2.98% on VSS (20.9 mV), both worst at the queue
+macro, so the block uses nearly all of its share on VSS. One copy takes 37.2 mW at TT on the sustained
+run (signoff_r3), 27.8 mW of it in the macros, which is 2.4 W for 64 copies.
+
+``make handoff-ir`` copies the IR-map check's pictures (one a rail, 2 um bins, the worst bin white) and its
+table into ``build/handoff/ir/``, and lists there the ten worst instances of each rail at 1.25 times peak.
 
 Scan
 ----
 
 The block has full scan in 16 chains, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain *i*.
-``scan_en`` is held low in functional and MBIST modes. The chains hold 250 or 251 flip-flops each, and three
-of them have a lockup latch where they pass from the ring clock tree to the core clock tree. Each scan
-flip-flop stores the inverse of its scan input, and a chain of odd length ends in an inverter, so every
-chain shifts its input to its output unchanged. The scan ports are budgeted 3 ns in and out on the shift
-clock.
+``scan_en`` is held low in functional and MBIST modes. The chains hold 250 or 251 flip-flops each, and
+three of them (4, 11 and 12) have a lockup latch where they pass from the core clock tree to the ring clock
+tree. Each scan flip-flop stores the inverse of its scan input, and a chain of odd length ends in an
+inverter, so every chain shifts its input to its output unchanged. The scan ports are budgeted 3 ns in and
+out on the shift clock.
+
+``nadir_emt_scan_chains.tsv`` gives the order of every chain, one flip-flop a line, with the chain, its
+position counted from ``scan_in``, the instance name and its functional clock. A lockup latch has the
+position ``-`` and stands between the flip-flops above and below it.
+
+In shift mode the pipe's clock controller drives its 100 MHz shift clock into both ``core_clk`` and
+``ring_clk``, with ``scan_en`` high. The block's shift constraints treat the two pins as one clock
+(``scan_clk``) with no skew between them, and the ring tree was built to the delay of the core tree for that
+reason. Drive both pins from one point of the controller with wires of equal delay. Where a chain passes
+between the trees, the lockup latch, clocked by the core tree, holds the bit for half a shift period.
+
+Memory BIST
+-----------
+
+The MBIST controller of each copy is started and read over the register ring, one register access at a
+time.
+
+1. Write 0x5 to CONTROL (0x01). Bit 0 starts the run and bit 2 keeps the stash retries on.
+2. Read STATUS (0x02) until mbist_busy (bit 1) has been seen set and is clear again, and mbist_done
+   (bit 2) is set. mbist_done stays set from an earlier run, so it alone does not show that this run ended.
+3. Read MBIST_FAIL (0x03). Bit *n* is set for each macro that failed (0 to 7 the banks, 8 the queue).
+4. For a failed macro, read MBIST_ADDR\ *n* (0x08 + *n*) for the first failing address.
+
+A run takes about 5,400 core cycles (6.0 us at 900 MHz), the specification's count under "Registers, ring
+and MBIST": 5,120 cycles of March C- on all nine macros in parallel, with the hold of the engine before it
+and the 256-cycle clear of the banks after it. The copies run independently, so you can start every copy
+on a ring before you poll the first. The table and the stash are lost in every run, and lookups are
+answered with a miss and ``result_error`` until the clear has started. Constrain the block with the MBIST
+constraints for timing of this mode.
 
 Register ring
 -------------
@@ -122,6 +277,19 @@ after a ring reset. Only one access may be outstanding on the whole ring. After 
 master must send no frame until that access's response has come back to it, and it must not leave a gap
 inside a frame. A node that receives an access while it still has one in progress discards it without a
 response.
+
+What the views rest on
+----------------------
+
+The SRAM macros have typical-only Liberty views. Sign-off derates them by 10% each way at every corner, so
+every path that passes through a macro is an estimate at both corners. No port arc of the timing models
+passes through a macro, but the macro clock pins are among the sinks of the models' clock tree figures. The
+macros have no layout in the kit, so they are empty boxes in the GDS, and their power figures come from
+the typical views' clock-pin energy.
+
+The kit has one set of extraction rules, so both SPEF files hold the same values and the slow and fast
+timing differ only in the cells. The power figure is at TT and the IR drop at the 0.7 V typical supply,
+both on the testbench's sustained run.
 
 Open items
 ----------

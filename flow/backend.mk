@@ -41,37 +41,81 @@ $(FINAL_ODB): $(PNR_DIR)/finish.key
 	$(PYTHON_EXE) flow/stream_gds.py $(PNR_DIR)/stream.json $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds \
 	  2>&1 | tee $(PNR_DIR)/6_final_gds.log
 
-# ECO round on the routed database
-# A metal-free Vt swap on the finished layout; its database is the one that
-# sign-off judges and the hand-off views are written from.
+# ECO round on the finished layout
+# Delay cells where hold is short in either mode, a reroute of their nets
+# alone, then a metal-free Vt swap. Its database is the one that sign-off
+# judges and the hand-off views are written from. The detailed router's
+# result depends on the thread count, which is the flow's own, and the
+# swap moves no wire, so the rerouted layout's SPEF serves 7_eco.
+ECO_THREADS := $(THREADS)
+ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+
+define run_eco
+	@echo "$(1): openroad flow/$(1).tcl on $(3) $(4)"
+	@start=$$(date +%s); \
+	ECO_STAGE=$(3) ECO_MODE=$(4) $(ECO_OPENROAD) flow/$(1).tcl 2>&1 | tee $(PNR_DIR)/$(2).log; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, log in $(PNR_DIR)/$(2).log"
+endef
+
 $(PNR_DIR)/eco.key: $(FINAL_ODB) FORCE
-	$(call write_key,$@,$(FINAL_ODB) flow/eco_extract.tcl flow/eco.tcl flow/clock_report.tcl flow/stream_gds.py flow/platform.tcl constraints/func.sdc)
+	$(call write_key,$@,$(FINAL_ODB) flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_modes.tcl flow/eco_reroute.tcl flow/eco.tcl flow/clock_report.tcl flow/stream_gds.py flow/platform.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(ECO_ODB): $(PNR_DIR)/eco.key
-	$(call run_openroad,eco_extract,7_eco_extract)
-	$(call run_openroad,eco,7_eco)
+	$(call run_eco,eco_extract,7_0_eco_extract,6_final)
+	$(call run_eco,eco_timing,7_0_eco_shift,6_final,shift)
+	$(call run_eco,eco_timing,7_0_eco_func,6_final,func)
+	$(call run_eco,eco_reroute,7_1_eco_route,6_final)
+	$(call run_eco,eco_extract,7_2_eco_extract,7_1_eco_route)
+	$(call run_eco,eco,7_eco,7_1_eco_route)
+	cp $(PNR_DIR)/7_1_eco_route.spef $(PNR_DIR)/7_eco.spef
+	$(call run_eco,eco_timing,7_3_eco_shift,7_eco,shift)
 	@echo "eco: streaming $(PNR_DIR)/7_eco.gds"
 	$(PYTHON_EXE) flow/stream_gds.py $(PNR_DIR)/stream.json $(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.gds \
 	  2>&1 | tee $(PNR_DIR)/7_eco_gds.log
 
 # Hand-off views
-# The views are written from the ECO round's layout.
+# The views are written from the ECO round's layout. The constraints of each
+# mode need the mean clock arrival of each corner, measured one corner a
+# session, before they can be written with plain numbers.
 HANDOFF_STAGE ?= 7_eco
 export HANDOFF_STAGE
+HANDOFF_TIMING := func:slow func:typical func:fast shift:slow shift:fast
+HANDOFF_INPUTS := $(ECO_ODB) $(PNR_DIR)/$(HANDOFF_STAGE).gds $(PNR_DIR)/scan_chains.tsv \
+  flow/handoff.tcl flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/handoff_liberty.tcl flow/platform.tcl \
+  constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
+
+$(HANDOFF_DIR)/handoff.key: $(ECO_ODB) FORCE
+	$(call write_key,$@,$(HANDOFF_INPUTS))
+
 # The Liberty views are written by sta, one corner a session, because with
 # both corners loaded the fast view takes the slow clock-to-output.
-$(HANDOFF_DIR)/handoff.key: $(ECO_ODB) FORCE
-	$(call write_key,$@,$(ECO_ODB) $(PNR_DIR)/7_eco.gds flow/handoff.tcl flow/handoff_liberty.tcl flow/platform.tcl constraints/func.sdc)
-
 $(HANDOFF_STAMP): $(HANDOFF_DIR)/handoff.key
 	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(PNR_DIR)/handoff_timing_*.tcl
 	$(call run_openroad,handoff,handoff)
+	@for run in $(HANDOFF_TIMING); do \
+	  mode=$${run%%:*}; corner=$${run##*:}; \
+	  echo "handoff: clock arrivals, $$mode mode at the $$corner corner"; \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) flow/handoff_timing.tcl > $(PNR_DIR)/handoff_timing_$${mode}_$$corner.log 2>&1 || \
+	    { tail -20 $(PNR_DIR)/handoff_timing_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^handoff_timing:' $(PNR_DIR)/handoff_timing_$${mode}_$$corner.log; \
+	done
+	tclsh flow/handoff_sdc.tcl
 	@for corner in slow fast; do \
 	  echo "handoff: Liberty view at the $$corner corner"; \
-	  CORNER=$$corner $(STA) flow/handoff_liberty.tcl 2>&1 | tee $(PNR_DIR)/handoff_$$corner.log; \
+	  rm -f $(HANDOFF_DIR)/nadir_emt_$$corner.lib; \
+	  CORNER=$$corner $(STA) flow/handoff_liberty.tcl > $(PNR_DIR)/handoff_$$corner.log 2>&1 || \
+	    { tail -20 $(PNR_DIR)/handoff_$$corner.log; exit 1; }; \
+	  grep '^Handoff:' $(PNR_DIR)/handoff_$$corner.log; \
 	  test -s $(HANDOFF_DIR)/nadir_emt_$$corner.lib; \
 	done
 	@touch $@
+
+# Static IR map for the hand-off
+# It needs a sign-off run with power and the project's IR-map check, so it
+# is made after them and not by make handoff.
+handoff-ir:
+	$(PYTHON_EXE) flow/handoff_ir.py --signoff $(SIGNOFF_OUT) --map $(CHECKS_DIR)/ir_map --out $(HANDOFF_DIR)/ir
 
 # Global-route congestion map of the clock tree database
 # The heat map is filled only in OpenROAD's GUI mode, run here offscreen.
