@@ -274,10 +274,10 @@ Depth      Logic cells (buffers and ties aside)
 12         23,750
 ========== =================================
 
-One stash entry costs about 700 cells, not the 280 that were planned, and the rest of the logic is much
-smaller than planned. No accepted depth comes near the planned 48,000 cells, so ``STASH_DEPTH`` is 12, the
-accepted value nearest that size, and the planned size is corrected to the 23,750 logic cells that the
-first synthesis gave at depth 12. No logic was added or removed to reach a size.
+One stash entry costs about 700 cells, not the 280 that were first assumed, and the rest of the logic is
+much smaller than first assumed. ``STASH_DEPTH`` is 12, the largest accepted depth, and the planned size is
+about 26,000 cells, from the 23,750 logic cells that the first synthesis gave at depth 12. The cell ceiling
+is twice the planned size. No logic was added or removed to reach a size.
 
 Clocks and resets
 -----------------
@@ -439,10 +439,18 @@ Macro clock
 ~~~~~~~~~~~
 
 The macro hold time is 50 ps at every corner (typical-only Liberty, an estimate). The clock pins of the
-macros are balanced to arrive at least 45 ps ahead of the registers that drive them at the fast corner
-after OCV, which is about 85 ps at the slow corner. Without that lead each of the roughly 1,250 macro
-inputs would need several hold buffers. The register-to-macro paths have about 900 ps of setup slack to pay
+banks are balanced to arrive at least 45 ps ahead of the registers that drive them at the fast corner
+after OCV, which is about 85 ps at the slow corner. Without that lead each of the roughly 1,100 bank
+inputs would need several hold buffers. The register-to-bank paths have about 900 ps of setup slack to pay
 for it.
+
+The queue's clock pins must lead their launching registers by at least 20 ps at the fast corner, and the
+flow aims at 30 ps. The queue's write-data inputs end the worst setup paths of the block (from
+``eng_rsp_stash_hit`` at +33.7 ps at the slow corner in run signoff_r3), so every picosecond of lead is
+taken from them. Its 144 inputs have no hold buffer: in run signoff_r3, with leads of 42.6 ps (write
+clock) and 52.0 ps (read clock), their worst hold slack at the fast corner was +52.7 ps, on ``raddr_in``.
+Hold at these pins falls about one for one with the lead, so a 20 ps lead still leaves about 20 ps of
+hold slack without buffers.
 
 Power grid and supply
 ---------------------
@@ -453,40 +461,44 @@ Signals use M1 to M7, and M8 and M9 carry only power.
 Layer    Straps                                         Pitch
 ======== ============================================== ===============================
 M1, M2   Rails on the standard-cell rows                0.54 um
-M5       0.12 um, crossing the macros' M4 supply pins   5.4 um
+M5       0.12 um, crossing the macros' M4 supply pins   5.4 um, 1.35 um over the queue
 M6       0.288 um                                       5.4 um
-M7       0.544 um, sparse because M7 carries signals    21.6 um
-M8, M9   1.6 um mesh under the bumps                    10 um for each net
+M7       0.544 um, sparse because M7 carries signals    21.6 um, 4.32 um over the queue
+M8, M9   1.6 um mesh under the bumps                    8.333 um for each net
 ======== ============================================== ===============================
 
 Bumps are on a 50 um pitch, VDD and VSS alternating as a checkerboard, anchored on a VDD bump over the
 centre of the keep-out at (148.272, 184.560) um. That bump feeds the monitor's own supply and is left out
 of this grid. Over the depth-12 die the bumps fall at x = 48.272, 98.272 and 148.272 um and y = 34.560,
-84.560, 134.560 and 184.560 um. Of these 12 sites, 5 VDD and 6 VSS bumps feed this grid. The M9 straps are
-aligned so that every VDD pad covers two VDD straps and every VSS pad one VSS strap, because VDD is the rail
-that lost a bump. Sign-off feeds each bump as source points on the M9 straps under a 16 um pad.
+84.560, 134.560 and 184.560 um. Of these 12 sites, 5 VDD and 6 VSS bumps feed this grid. Sign-off feeds
+each bump as source points on the M9 straps under a 16 um pad.
+
+Each net's M8 and M9 straps repeat six times a bump pitch, VDD and VSS interleaved 4.167 um apart, with a
+VDD strap 2.083 um east of (M9) and north of (M8) each bump. Every pad, of either net, then covers two straps
+of its own net on each layer, and the pattern is the same under every bump. The queue draws about 5 mW on
+an eighth of a bank's area, so it has its own grid of denser M5 and M7 straps. Per milliwatt it has 1.2 M5
+straps and 0.4 M7 straps of each net, against 1.1 and 0.3 for a bank.
 
 The static drop limit is 3% of the supply on each rail at 1.25 times the peak-workload power. The drop is
 linear in current, so the limit at the peak workload itself is 3% / 1.25 = 2.4%, which is 16.8 mV at the
 0.7 V typical supply at which sign-off computes the drop. The peak workload is the testbench's sustained run
 (lookups at line rate, 90% fill, steady inserts and deletes).
 
-============================================================= ==========
-Power at the peak workload                                    Estimate
-============================================================= ==========
-8 banks, 1.345 pJ a clock edge, every cycle (2.42 mW each)    19.4 mW
-Queue macro, two clocks at 2.42 mW each                       4.8 mW
-Standard cells and clock tree, for 48,000 cells               28 mW
-Total                                                         52 mW
-============================================================= ==========
+============================================================= ========== ==================
+Power at the peak workload                                    Estimate   Run signoff_r3
+============================================================= ========== ==================
+8 banks, 1.345 pJ a clock edge, every cycle (2.42 mW each)    19.4 mW    22.9 mW
+Queue macro, two clocks at 2.42 mW each                       4.8 mW     5.0 mW
+Standard cells and clock tree                                 28 mW      9.4 mW
+Total                                                         52 mW      37.2 mW
+============================================================= ========== ==================
 
 The macro figures come from the Liberty clock-pin energy of the typical-only views and are estimates. A bank
 at 2.42 mW agrees with the requirement's 2.5 mW, so that estimate is not added on top. The queue figure is
-above the requirement's 1 mW and is kept as a conservative share. The standard-cell figure was made for the
-planned 48,000 cells and is conservative at the measured size. At 0.7 V the total is about 74 mA, or about
-15 mA for each of the five VDD bumps. That leaves little margin under 16.8 mV near the missing bump, so the
-M8 and M9 straps under the pads are sized at the floorplan from this estimate, and the first power run
-replaces it.
+above the requirement's 1 mW and is kept as a conservative share. The standard-cell estimate was made before
+the first synthesis and is conservative at the measured size. At 0.7 V the measured total is about 53 mA,
+or about 11 mA for each of the five VDD bumps. The drop is largest at the queue and in the channels between
+the banks, far from the VSS bumps of the south row.
 
 Timing budgets
 --------------
