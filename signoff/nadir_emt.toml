@@ -85,3 +85,16 @@ mode = "func"
 workload = "test=sustained"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Hand-off views, written by make handoff from the judged layout
+[[rebuilt]]
+committed = "views/nadir_emt.lef"
+built = "build/handoff/nadir_emt.lef"
+
+[[rebuilt]]
+committed = "views/nadir_emt_*.lib"
+built = "build/handoff/nadir_emt_*.lib"
+
+[[rebuilt]]
+committed = "views/nadir_emt_pins.txt"
+built = "build/handoff/nadir_emt_pins.txt"
