@@ -84,7 +84,7 @@ the final netlist. Findings DR-7 to DR-9 and DR-11 are judged by the sign-off ru
        queue's share is conservative.
      - Closed. The macro power at the sustained run is 27.8 mW from the Liberty clock energy, against
        8 x 2.5 + 1 = 21 mW estimated, compared in the first sign-off run's record; the IR check stands on
-       the larger figure (2.98% on VSS at 1.25 times peak).
+       the larger figure (1.70% on VSS at 1.25 times peak in run signoff_r4).
    * - DR-8
      - A macro clock lead of 50 ps built at the slow corner shrinks to about 27 ps at the fast corner,
        where the 50 ps macro hold binds, so every macro input needs hold buffers (about 6,000 cells).
@@ -95,7 +95,8 @@ the final netlist. Findings DR-7 to DR-9 and DR-11 are judged by the sign-off ru
      - Own check ``clock-trees`` holds each bank to 45 ps and the queue to 20 ps. In run signoff_r3 it
        failed on bank 2 (41.1 ps), whose clock buffer was fed through two repeaters that gained 0.9 ps at
        the clock-tree stage and lost 12.7 ps in routing; the clock-tree stage now keeps such a chain only
-       for a gain of 10 ps or more.
+       for a gain of 10 ps or more. Closed in run signoff_r4: every bank leads by 70.0 ps or more at the
+       fast corner, the queue by 32.9 ps (write clock) and 41.2 ps (read clock), and the check passes.
    * - DR-9
      - With one shift clock on both clock ports, the short ring tree and the core tree of about 300 ps make
        every ring-to-core crossing a same-clock hold path in shift mode, and repair with the functional
@@ -103,9 +104,9 @@ the final netlist. Findings DR-7 to DR-9 and DR-11 are judged by the sign-off ru
      - High
      - The ring tree is built to the insertion delay of the core tree, and hold is repaired with the shift
        constraints too.
-     - Closed for the crossings. The ring tree's mean is within 7.2 ps of the core tree's at the slow
-       corner and 15.7 ps at the fast, and shift-mode hold passes at FF (+1.1 ps). One scan-input path, not
-       a crossing, misses by 4.8 ps at SS.
+     - Closed. In run signoff_r4 the ring tree's mean is within 10.3 ps of the core tree's at the slow
+       corner and 16.8 ps at the fast, and shift-mode hold passes at every corner (+9.5 ps at FF, scan
+       inputs +59.0 ps at SS).
    * - DR-10
      - A register behind a clock gate whose enable leaves out the synchronous reset keeps its power-up value
        through a reset, for example a stash valid bit that gives phantom hits.

@@ -8,9 +8,9 @@ registers is specified in the interface document (``doc/interface.rst``), and ho
 specification (``doc/specification.rst``). This document gives what you need to place, connect, feed,
 time and test it in the chip.
 
-Figures marked signoff_r3 come from the third layout, built by ``make signoff`` and judged in the sign-off
-run of that name. They will change with the final layout, and the files listed below always hold the
-figures of the layout that they were written from.
+Figures marked signoff_r4 come from the fourth layout, built by ``make signoff`` from a fresh clone of
+commit 87104fd and judged in the sign-off run of that name. They will change with the final layout, and
+the files listed below always hold the figures of the layout that they were written from.
 
 Hand-off views
 --------------
@@ -107,25 +107,25 @@ Clock insertion delay
 
 The table gives the arrival of the rising clock edge at the register clock pins and at the macro clock pins,
 measured from the edge at the input of the pin's driver, with the constraints' ``BUFx2_ASAP7_75t_L`` driving
-the pin and without derates. Clock gates are not counted as sinks. The core clock pin has 19.1 fF of load
+the pin and without derates. Clock gates are not counted as sinks. The core clock pin has 21.0 fF of load
 (the model's pin capacitance), and the buffer takes about 50 ps of the core tree's delay to drive it, which
 a stronger driver of yours gives back.
 
 ======== ============= ================ ======= ========= ========= =========
 Corner   Tree          Sinks            Count   Min ps    Mean ps   Max ps
 ======== ============= ================ ======= ========= ========= =========
-SS       ``core_clk``  Registers        3,898   289.7     327.8     361.2
-SS       ``core_clk``  Macro clocks     10      145.6     166.5     206.4
-SS       ``ring_clk``  Registers        112     316.9     320.7     326.8
-TT       ``core_clk``  Registers        3,898   212.7     241.5     267.3
-TT       ``core_clk``  Macro clocks     10      98.6      118.9     149.1
-TT       ``ring_clk``  Registers        112     227.1     229.6     233.4
-FF       ``core_clk``  Registers        3,898   170.1     194.1     215.6
-FF       ``core_clk``  Macro clocks     10      73.1      92.7      117.5
-FF       ``ring_clk``  Registers        112     175.7     178.4     181.2
+SS       ``core_clk``  Registers        3,898   290.9     330.5     364.6
+SS       ``core_clk``  Macro clocks     10      148.9     165.1     195.6
+SS       ``ring_clk``  Registers        112     316.3     320.2     326.4
+TT       ``core_clk``  Registers        3,898   214.1     242.6     268.7
+TT       ``core_clk``  Macro clocks     10      100.4     116.1     144.7
+TT       ``ring_clk``  Registers        112     227.2     229.3     233.3
+FF       ``core_clk``  Registers        3,898   172.1     195.0     216.9
+FF       ``core_clk``  Macro clocks     10      74.6      89.8      117.6
+FF       ``ring_clk``  Registers        112     175.9     178.3     181.4
 ======== ============= ================ ======= ========= ========= =========
 
-Figures of signoff_r3. The 3,898 core registers include the lockup latches, and the 10 macro pins are the
+Figures of signoff_r4. The 3,898 core registers include the lockup latches, and the 10 macro pins are the
 eight bank clocks and the queue's read and write clocks. The macros are clocked ahead of the registers on
 purpose, as the specification derives under "Macro clock". The ring tree is built to the core tree's
 delay, because both trees take one clock in shift mode.
@@ -138,14 +138,14 @@ budgets take the latency at SS and hold budgets the latency at FF, where each ch
 ========== ========== ========== ========== ==============================================
 Clock      SS         TT         FF         Used in
 ========== ========== ========== ========== ==============================================
-core_clk   319.2 ps   235.5 ps   189.5 ps   Key, result, command and status budgets
-ring_clk   309.9 ps   222.6 ps   173.4 ps   Ring budgets
-scan_clk   318.9 ps   \-         189.1 ps   Every port budget in shift mode
+core_clk   321.9 ps   236.6 ps   190.5 ps   Key, result, command and status budgets
+ring_clk   309.5 ps   222.4 ps   173.3 ps   Ring budgets
+scan_clk   321.6 ps   \-         190.0 ps   Every port budget in shift mode
 ========== ========== ========== ========== ==============================================
 
-Figures of signoff_r3. For example, the key's 450 ps budget becomes ``set_input_delay -max 769.2`` and its
-hold budget of 0 becomes ``-min 189.5`` on ``core_clk``. Timed at the other corner, each budget is off by
-the difference of the two latencies, about 130 ps (137 ps on the ring clock), tighter for an input and
+Figures of signoff_r4. For example, the key's 450 ps budget becomes ``set_input_delay -max 771.9`` and its
+hold budget of 0 becomes ``-min 190.5`` on ``core_clk``. Timed at the other corner, each budget is off by
+the difference of the two latencies, about 131 ps (136 ps on the ring clock), tighter for an input and
 looser for an output. Use the files for setup at SS and hold at FF, or take the budgets from the
 specification and add the latency of the corner that you time.
 
@@ -168,21 +168,21 @@ per-port table is written to ``build/checks/liberty_ports/``.
 =========================== ======= ======= =============== ============ ================================
 Interface                   Check   Corner  Sign-off worst  Model worst  Model less sign-off, per port
 =========================== ======= ======= =============== ============ ================================
-Key in                      Setup   SS      335.3 ps        335.3 ps     -1.0 to +15.2 ps
-Key in                      Hold    FF      19.5 ps         63.3 ps      +39.7 to +49.0 ps
-Command in                  Setup   SS      153.0 ps        155.7 ps     -4.6 to +2.8 ps
-Command in                  Hold    FF      1.5 ps          48.3 ps      +46.2 to +50.4 ps
-Ring in                     Setup   SS      3,685.9 ps      3,733.8 ps   +46.6 to +47.9 ps
-Ring in                     Hold    FF      12.0 ps         38.1 ps      +25.8 to +28.3 ps
-Result out                  Setup   SS      349.6 ps        411.1 ps     +58.2 to +61.7 ps
-Result out                  Hold    FF      63.3 ps         51.9 ps      -14.0 to -9.5 ps
-Status and cmd_ready out    Setup   SS      271.7 ps        338.1 ps     +60.2 to +66.4 ps
-Status and cmd_ready out    Hold    FF      77.2 ps         65.6 ps      -11.5 to -10.0 ps
-Ring out                    Setup   SS      3,822.4 ps      3,827.5 ps   +2.8 to +5.2 ps
-Ring out                    Hold    FF      40.8 ps         45.3 ps      +4.5 to +5.7 ps
+Key in                      Setup   SS      332.7 ps        328.9 ps     -7.5 to +2.0 ps
+Key in                      Hold    FF      25.0 ps         72.5 ps      +44.7 to +49.5 ps
+Command in                  Setup   SS      154.5 ps        152.6 ps     -8.8 to -0.3 ps
+Command in                  Hold    FF      14.7 ps         62.6 ps      +46.9 to +50.9 ps
+Ring in                     Setup   SS      3,684.8 ps      3,732.5 ps   +46.4 to +47.7 ps
+Ring in                     Hold    FF      12.4 ps         38.3 ps      +25.9 to +28.4 ps
+Result out                  Setup   SS      362.4 ps        427.3 ps     +61.8 to +66.2 ps
+Result out                  Hold    FF      54.3 ps         39.2 ps      -17.0 to -11.7 ps
+Status and cmd_ready out    Setup   SS      283.8 ps        354.4 ps     +63.9 to +70.6 ps
+Status and cmd_ready out    Hold    FF      70.9 ps         57.3 ps      -13.6 to -12.1 ps
+Ring out                    Setup   SS      3,827.7 ps      3,831.2 ps   +3.1 to +5.0 ps
+Ring out                    Hold    FF      40.5 ps         44.9 ps      +4.4 to +5.7 ps
 =========================== ======= ======= =============== ============ ================================
 
-Figures of signoff_r3, from the views of that layout. No port arc passes through an SRAM macro, so no arc
+Figures of signoff_r4, from the views of that layout. No port arc passes through an SRAM macro, so no arc
 of this table rests on the typical-only macro views. The eight reserved inputs ``cmd_entry[127:120]`` are
 unread and have no arc.
 
@@ -192,9 +192,9 @@ tree in sign-off (5 ps on the ring clock, whose pin drives one small buffer). Th
 clock-to-output earlier and its input hold smaller. The model also carries no derates, and each output has
 one clock-to-output, the latest, which sets its hold slack below sign-off's. In your analysis, drive the
 clock pins from your own tree, apply your own derates to the model as to the rest of the chip, and count
-each output pin's capacitance in the model (the block's own wire to the pin, up to 11 fF) into the load of
+each output pin's capacitance in the model (the block's own wire to the pin, up to 12 fF) into the load of
 its clock-to-output table, as this comparison does. Input hold is where the model reads most optimistic,
-by up to 50 ps.
+by up to 51 ps.
 
 Supply and bumps
 ----------------
@@ -205,27 +205,30 @@ block's lower left corner. That bump belongs to the monitor's own supply and doe
 The other bump sites fall at x = 48.272, 98.272 and 148.272 um and y = 34.560, 84.560, 134.560 and 184.560
 um, which gives 5 VDD and 6 VSS bumps for the block.
 
-In signoff_r3 the M9 straps run north to south, 1.6 um wide, each net every 10 um: VDD centred at x =
-3.272 + 10\ *k* um and VSS at x = 8.272 + 10\ *k* um, for *k* = 0 to 15. They reach from y = 1.071 to
-195.489 um, and the three pairs east of x = 136.272 um stop at y = 171.560 um below the keep-out. The M8
-straps run east to west at the same pitch, VDD at y = 8.08 + 10\ *k* um and VSS at y = 3.08 + 10\ *k* um.
-A VSS strap lies under the centre of every bump column, with a VDD strap 5 um either side. The straps are
-the VDD and VSS pins of the abstract, which give their exact positions for the layout that you receive.
+The M9 straps run north to south, 1.6 um wide, each net every 8.333 um (a sixth of the bump pitch), VDD
+centred at x = 8.689 + 8.333\ *k* um and VSS at x = 12.855 + 8.333\ *k* um. They reach from y = 1.071 to
+195.489 um (VDD to 195.769 um), and the six straps east of x = 136.272 um stop at y = 171.560 um below the
+keep-out. The M8 straps run east to west at the same pitch, VDD at y = 3.310 + 8.333\ *k* um and VSS at
+y = 7.476 + 8.333\ *k* um. Under every bump site a VDD strap lies 2.083 um east (M9) and north (M8) of the
+site and a VSS strap 2.083 um west and south, so a pad of either net covers two straps of its own net on
+each layer. The straps are the VDD and VSS pins of the abstract, which give their exact positions for the
+layout that you receive.
 
 The straps end 1.07 um inside the die edge, so the pipe's grid cannot join them by abutment. It meets the
 block only through the chip's bump pads on M9, one on each of the 11 sites, at least 16 um square and
-centred on the site. Such a pad covers the VSS strap and the two VDD straps beside it, and it connects to
-those of its own net. You must place each copy so that the chip's bumps land on these sites with the same
-polarity, which holds for a step of a multiple of 100 um along one axis or of 50 um along both. Copies on a
-200 x 200 um pitch, for example, keep 39.7 um and 3.4 um of space between neighbours.
+centred on the site. Such a pad covers four straps, two of each net, and it connects to the two of its own
+net. You must place each copy so that the chip's bumps land on these sites with the same polarity, which
+holds for a step of a multiple of 100 um along one axis or of 50 um along both. Copies on a 200 x 200 um
+pitch, for example, keep 39.7 um and 3.4 um of space between neighbours.
 
 Static IR drop adds up across the levels. The block's own drop, from its bumps down to its cells, is held
 to 3% of the supply on each rail at 1.25 times its peak-workload power, and that 3% is the block's whole
 share. Whatever the package, the bumps and the chip drop above the block's pads comes on top, so the chip's
-budget must leave the block's 3% aside. The measured drop already holds the 25% margin: in signoff_r3 the
-drop at 1.25 times peak was 2.19% on VDD (15.4 mV) and 2.98% on VSS (20.9 mV), both worst at the queue
-macro, so the block uses nearly all of its share on VSS. One copy takes 37.2 mW at TT on the sustained
-run (signoff_r3), 27.8 mW of it in the macros, which is 2.4 W for 64 copies.
+budget must leave the block's 3% aside. The measured drop already holds the 25% margin: in signoff_r4 the
+drop at 1.25 times peak was 1.50% on VDD (10.5 mV, at the supply pins of bank 4) and 1.70% on VSS
+(11.9 mV, at the queue macro), so the block leaves 1.50 and 1.30 points of its 3% share unused. One copy
+takes 37.1 mW at TT on the sustained run (signoff_r4), 27.8 mW of it in the macros, which is 2.4 W for 64
+copies.
 
 ``make handoff-ir`` copies the IR-map check's pictures (one a rail, 2 um bins, the worst bin white) and its
 table into ``build/handoff/ir/``, and lists there the ten worst instances of each rail at 1.25 times peak.

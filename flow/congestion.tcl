@@ -17,7 +17,7 @@ source $flow_dir/platform.tcl
 
 # The layers and adjustments of flow/route.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.15 M7 0.15} {
+foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.30 M5 0.25 M6 0.15 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50

@@ -73,7 +73,8 @@ The sign-off verdict was FAIL: every check passed except the shift-mode hold ite
 ended ``SIGNOFF OPEN``: everything that failed is on the pending list. A later ``make signoff`` on this
 layout checks its figures against that file.
 
-``paths_r3.txt`` lists the worst setup and hold path of each mode and corner. ``congestion.png`` is the
+The end points of the worst paths were kept in ``paths_r3.txt``, since replaced by ``paths.txt`` of the fourth
+layout. ``congestion.png`` then showed the
 global-route congestion of this layout's clock-tree database (``make congestion``): 96,664 cells of
 0.57 um, none over capacity; the macros and the keep-out read as full since their blockages count as usage.
 

@@ -59,7 +59,7 @@ The round is now split into sessions, and the session that edits and routes neve
 In shift mode the timing sessions move the scan-enable case to the SE pins and set the port budgets again
 from the mean arrival, so that the gated registers are timed as in sign-off. The flow then read
 ``scan_in[11]`` at -4.5 ps (SS) and +5.7 ps (FF), against -4.8 and +5.7 ps in ``signoff_r3``. The ECO rule
-runs these sessions at 4 threads.
+runs these sessions at the flow's thread count.
 
 Round on the third layout
 -------------------------
@@ -106,9 +106,31 @@ What failed or was not checked
   DRC, LVS and sign-off of it were not measured. Hold and setup before the round are those of ``signoff_r3``.
 - The 381 markers of the first pass were not broken down by type and layer, because the report is written at
   the end of the pass. The next run should use ``-drc_report_iter_step 1``.
-- DRT-1231 on an untouched net is a known trap of an ECO route on a routed block. The next step is to unroute
-  that pin's net as well (``net7719``) and route again, and to unroute every net that reports DRT-1231 until
-  none is left. Until such a round ends with no marker, the ECO rule of this round fails at ``eco_reroute``
-  on this layout.
+- DRT-1231 on an untouched net is a known trap of an ECO route on a routed block. A new cell changes the
+  access to its neighbours' pins, so the round now also unroutes the signal nets of every cell within one row
+  and 3 um of a new cell (clock nets keep their wires). The round on the third layout was not run again.
+
+Round on the fourth layout
+--------------------------
+
+On the finished layout of ``route_r4`` the round added 22 delay cells, unrouted 1,033 nets (the new cells'
+nets and the signal nets of 467 cells beside them) and routed them to no marker in five passes and 41
+minutes at 8 threads. Sign-off of that layout (run ``eco_r4``, ``--only`` placement, parasitics, slack,
+electrical, routing, drc and lvs) passed every check, and the round moved the slacks as follows:
+
+========================================= ================ ================
+Sign-off figure                           Before the round After the round
+========================================= ================ ================
+Setup WNS at SS (after the Vt swap)       +31.8 ps         +31.9 ps
+Hold WNS, all modes, SS / TT / FF         +17.2 / +14.3 /  +16.7 / +16.5 /
+                                          +7.0 ps          +9.5 ps
+Scan-input hold at SS / FF                +59.3 / +36.6 ps +59.0 / +37.5 ps
+Endpoints under 10 ps of hold at FF       22               4 (9.5 to 9.8 ps)
+Router markers                            0                0
+========================================= ================ ================
+
+The four endpoints left under 10 ps were not on the list before the round: their wires were rerouted as
+neighbours of new cells. The record of the fourth layout (``011_fourth_layout.rst``) has the router's passes.
+
 - ``HB1xp67`` is used although the route stage's hold repair uses ``HB2xp67`` to ``HB4xp67`` only. It drives
   one pin beside it.

@@ -51,12 +51,18 @@ changed: calibrating the wire model moves every repair before routing and was le
 Result
 ------
 
-=========================================== ============== ==============
-Clock-tree stage, shift mode                signoff_r3     fourth layout
-=========================================== ============== ==============
-Flip-flops with the scan enable held        91             4,007
-Hold buffers inserted in shift mode         122            123
-Worst shift hold after repair, SS / FF      see (a) above  +11.6 / +9.7 ps
-=========================================== ============== ==============
+=============================================== ==================== ====================
+Shift mode                                      signoff_r3           signoff_r4
+=============================================== ==================== ====================
+Flip-flops with the scan enable held (tree)     91                   4,007
+Hold buffers inserted in shift mode (tree)      122                  123
+Worst hold after the tree's repair, SS / FF     +20.8 / +9.9 ps      +11.6 / +9.7 ps
+(repair view, scan inputs lowered by 15 / 55)
+Scan-input hold in sign-off, SS / TT / FF       -4.8 / +2.9 / +5.7   +59.0 / +44.9 / +37.5
+Worst shift hold in sign-off, SS / TT / FF      -4.8 / +2.9 / +1.1   +16.7 / +16.5 / +9.5
+=============================================== ==================== ====================
 
-The sign-off figures of the layout built this way are in its own record.
+In ``signoff_r4`` the scan inputs kept at least 59.0 ps of hold at SS and 37.5 ps at FF, so the layout
+did not use the whole allowance, and the buffers that it cost sit on 16 paths with over 1 ns of setup slack.
+The movement of each input from the tree to sign-off was not timed again on this layout. The record of the fourth layout
+(``011_fourth_layout.rst``) has its other figures.

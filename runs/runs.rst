@@ -20,6 +20,13 @@ eco_r2b     cd609ff~ ECO reroute  +57.7    0        -4.4      n/a       0       
 route_r3    4d7532a  routed       -12.1    -12.1    +3.4      0         0       not read   007_third_layout.rst
 eco_r3      cd609ff  ECO Vt swap  +33.7    0        +1.5      n/a       n/a     not read   005_eco_round.rst
 signoff_r3  760ac39  sign-off     +33.7    0        +1.5      0         0       4,420      007_third_layout.rst
+eco_r3h     1ce9eee~ ECO reroute  stopped  stopped  stopped   n/a       381     not read   008_eco_reroute.rst
+grid_r3     0e50160~ grid study   n/a      n/a      n/a       n/a       n/a     n/a        009_power_grid.rst
+shift_r3    1c4a454~ hold study   n/a      n/a      -4.8      n/a       n/a     n/a        010_shift_hold.rst
+route_r4    87104fd  routed       -4.8     -4.8     +7.0      0         0       not read   011_fourth_layout.rst
+signoff_r4t 87104fd~ sign-off     +31.8    0        +7.0      0         0       4,412      011_fourth_layout.rst
+eco_r4      87104fd  ECO reroute  +31.9    0        +9.5      n/a       0       not read   008_eco_reroute.rst
+signoff_r4  87104fd  sign-off     +31.9    0        +9.5      0         0       4,413      011_fourth_layout.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
 ``db4a702~`` marks runs made on the working tree just before that commit, with ``STASH_DEPTH`` at 8. The
@@ -31,3 +38,12 @@ From ``signoff_r2`` on, each layout was built by ``make signoff`` from a clean c
 ``build`` folder; ``signoff_r3`` reran only the ECO round and sign-off on the layout of ``route_r3``, as the
 content keys showed. ``cd609ff~`` marks a run of the working tree before that commit. Shift-mode hold is
 not in this table: -60.8 ps at ``signoff_r2`` and -4.8 ps at ``signoff_r3``, both at SS.
+
+``eco_r3h`` stopped with DRT-1231 in the router's first pass, with 381 markers at 90% of it. ``grid_r3``
+solved the drop of grid variants on ``signoff_r3``'s layout, and ``shift_r3`` timed the 16 scan-input paths
+of ``signoff_r2`` and ``signoff_r3`` at each stage; the hold column gives ``signoff_r3``'s worst. ``route_r4``
+ran from a copy of the working tree whose stage scripts equal those of 87104fd, and ``signoff_r4t`` judged
+it after the metal-free ECO round of 760ac39, with the row for the shift miss still pending. ``eco_r4`` is the
+ECO round of 87104fd on ``route_r4``'s finished layout, judged by ``signoff run --only`` placement,
+parasitics, slack, electrical, routing, drc and lvs. ``signoff_r4`` is ``make signoff`` from a fresh clone of
+87104fd with an empty build folder, judged again at a98f08c with the committed hand-off views.

@@ -3,16 +3,16 @@ nadir_emt,bench_insert_cycles,44
 nadir_emt,bench_lookups_lost,0
 nadir_emt,bench_steady_end_ns,45847.1
 nadir_emt,bench_steady_start_ns,26550.1
-nadir_emt,cell_area_um2,4420.44
+nadir_emt,cell_area_um2,4413.18
 nadir_emt,core_area_um2,30737
 nadir_emt,die_area_um2,31503.1
 nadir_emt,excepted_endpoints,244
 nadir_emt,exceptions,13
-nadir_emt,hold_slack_ns,-0.004832
+nadir_emt,hold_slack_ns,0.00954
 nadir_emt,max_delays_ns,1.111
 nadir_emt,period_ns,1.111
-nadir_emt,power_mw,37.176
-nadir_emt,setup_slack_ns,0.033691
+nadir_emt,power_mw,37.1298
+nadir_emt,setup_slack_ns,0.031926
 nadir_emt,synth_cells,25813
 nadir_emt,timed_endpoints,27927
-nadir_emt,wire_length_um,367423
+nadir_emt,wire_length_um,370171
