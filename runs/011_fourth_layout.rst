@@ -51,9 +51,29 @@ Route stage               69.1                           58.1
 ========================= ============================== ==============================
 
 Pin access, twice in the stage (before global route and again inside the detailed router, after the
-repairs), takes about 3 minutes. The marker positions of the first pass were not read: the per-pass marker
-report (``-drc_report_iter_step``) of a separate run wrote nothing before that run was stopped, so the
-split between the bank pins, the compare channel and the rest is not known.
+repairs), takes about 3 minutes.
+
+To see where the markers sit, the detailed router was run again on ``route_r4``'s global-route database
+through its first two passes alone (8 threads, 1,534 markers left, against 1,392 in the stage), and each
+marker of its report was assigned to a part of the die. A bank's pin edge is the 6 um strip along the edge
+that holds its pins.
+
+============================== ======== ============ ==================
+Part of the die                Markers  Area (um2)   Per 1,000 um2
+============================== ======== ============ ==================
+Compare channel                565      2,474        228.4
+Logic east of the banks        680      11,519       59.0
+Channels between bank columns  214      5,234        40.9
+Bank pin edges                 73       4,128        17.7
+Queue pin edge                 2        213          9.4
+============================== ======== ============ ==================
+
+The markers are densest by four times in the compare channel between the two rows of banks, where the
+read-data buses meet the compare logic, and mostly on M2 and M3 there (280 and 158 of 565). Pin access at the
+bank and queue pins is not where the router spends its passes, and clock nets take part in 91 of the 1,534
+markers. The end-of-line keep-out (671) and metal spacing (342) markers lead. The channel's cell density was
+not changed for this layout, since that moves every stage; lowering it there, or widening the channel, is
+the next step for routing time.
 
 Gate at global route
 --------------------
