@@ -541,7 +541,7 @@ You start a run by writing 1 to CONTROL.mbist_start. The run takes these steps:
    macro ignores addresses 128 to 255). It runs first with a solid background (all zeros and all ones),
    then with a checkerboard background in which bit *i* of the word at address *a* is (*i* + *a*) mod 2,
    and its inverse. Each background takes 10 operations for each address, so the March takes 5,120
-   cycles. With the steps before and after it, a run takes about 5,400 core cycles.
+   cycles.
 4. The macros are switched back, and STATUS.mbist_done and the results are set. Lookups stay blocked until
    the engine starts the clear.
 5. The engine clears the banks and the stash as after a reset, and lookups miss with ``result_error``
@@ -551,6 +551,31 @@ For each macro the controller keeps a fail bit and the address of the first read
 a wrong word. Read the results once STATUS.mbist_busy is 0 and STATUS.mbist_done is 1. A write of
 mbist_start while a run is in progress is ignored. The contents of the table and the stash are lost in
 every run.
+
+Bench run ``mbist`` measured the run time at the ports. While the command port is idle, ``cmd_ready`` is
+high at every second edge, so the start is the first edge at which it stays low where it was due high. The
+end is the first edge at which a STATUS read returns mbist_done set. The testbench takes it as one edge after
+the sample of the first lookup that the block lets through, and checks that its STATUS reads, about 100
+cycles apart, agree. The table gives the cycles from the start. The write's response reached the ring
+master 71 to 73 cycles after the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - STATUS.mbist_done set
+     - ``cmd_ready`` high again
+   * - Clean run, lookups in two of three cycles
+     - 5,131 to 5,132
+     - 5,391
+   * - Nine runs, each with a stuck bit in one macro, lookups in every cycle
+     - 5,132 or 5,133
+     - 5,391 or 5,392
+
+The clean run gives a range because its lookups leave a gap at the end of the block, and the spread of one
+cycle in the other runs is the phase of ``cmd_ready`` at the start. A run that is requested while a command
+or a clear is in progress waits for it to end, so it takes longer.
 
 Reset
 -----

@@ -154,8 +154,12 @@ Edge        Event under the worst legal pattern (keys sampled at *A* - 1, *A*, *
 
 The engine RTL and the Murphi cycle model agree on this count. The model explores every key pattern
 that the two-in-three rule allows at its size, and the bench run ``move_overrun`` shows no overrun under six
-legal patterns and an overrun when the rule is broken. An exhaustive search of key patterns outside the
-model was made once in a scratch run and is not kept in the repository. With no lookup in the way a step takes 3 edges.
+legal patterns and an overrun when the rule is broken. The search in ``make model`` simulates the RTL with
+Verilator and times each step of a three-move insert under each of the 274 legal patterns of ``key_valid``
+from edge *A* - 1 to *A* + 7, which hold every key that can take the banks from *A* + 1 to *A* + 9 (822
+runs, under 15 s on this machine, most of it the Verilator build). No step took more than 7 edges, and when
+three keys in three cycles are allowed the search fails with 168 steps of up to 12 edges. With no lookup in
+the way a step takes 3 edges.
 
 The sequencer times every step. A step whose write is not granted by edge *A* + 7 still completes, sets the
 sticky STATUS.move_overrun flag and counts in MOVE_OVERRUNS. Under a legal lookup pattern no step reaches
@@ -224,8 +228,11 @@ March C- then runs with solid and checkerboard backgrounds on all nine macros at
 backgrounds x 10 operations x 256 addresses = 5,120 cycles. Each wrapper compares its own read data, and
 the controller keeps a fail bit and the first failing address for each macro. The selects stay switched for
 3 more cycles until the last fail bit is registered. Lookups stay blocked until the engine's clear has
-started, because the banks hold March data that would read as valid entries. With the hold, the block, the
-switch and the 256-cycle clear, a whole run takes about 5,400 core cycles.
+started, because the banks hold March data that would read as valid entries. The 6-cycle wait, the 4-cycle
+block, the March, the 3 cycles of drain and the 256-cycle clear add up to 5,389 cycles. Bench run ``mbist``
+measured 5,391 core cycles from the first ``cmd_ready`` pulse that the hold suppresses to ``cmd_ready`` high
+again after the clear, with mbist_done set after 5,131 to 5,132 of them. The few cycles above the sum are
+register stages in the handshakes between the controller, the engine and the command port.
 
 Units
 -----

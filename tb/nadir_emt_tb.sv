@@ -331,6 +331,17 @@ module nadir_emt_tb;
   bit mbist_clear_pending = 0;
   int mbist_phase = 0;
 
+  // MBIST run time at the ports
+  string mbist_label = "";
+  bit mbist_timing = 0;
+  bit mbist_hold_hidden = 0;
+  longint mbist_hold_edge = -1;
+  longint mbist_answer_edge = -1;
+  longint mbist_blocked_edge = -1;
+  longint mbist_unblocked_edge = -1;
+  longint mbist_ready_edge = -1;
+  longint ready_high_edge = -1;
+
   always @(negedge core_clk) begin
     snap_result_valid = result_valid;
     snap_result_hit = result_hit;
@@ -349,6 +360,7 @@ module nadir_emt_tb;
     check_statuses();
     check_command_port();
     sample_keys();
+    watch_mbist();
     last_cmd_ready = snap_cmd_ready;
   end
 
@@ -387,6 +399,7 @@ module nadir_emt_tb;
     retry_planned = 0;
     mbist_window = 0;
     mbist_clear_pending = 0;
+    mbist_timing = 0;
     core_checking = 1;
   endfunction
 
@@ -429,6 +442,24 @@ module nadir_emt_tb;
     return count + 1;
   endfunction
 
+  // Time an MBIST run from the hold. An idle port raises cmd_ready at every second edge, so the hold shows
+  // as the first missed pulse, one or two edges after the hold rises. A command or a clear that already
+  // keeps the port closed hides the hold, and the run is then timed from the write's response.
+  function automatic void watch_mbist();
+    if (mbist_timing) begin
+      if (snap_cmd_ready && mbist_ready_edge < 0 && (mbist_hold_edge >= 0 || mbist_answer_edge >= 0)) begin
+        mbist_ready_edge = core_edge;
+      end else if (!snap_cmd_ready && !last_cmd_ready && mbist_hold_edge < 0 && !mbist_hold_hidden) begin
+        if (ready_high_edge == core_edge - 2)
+          mbist_hold_edge = core_edge;
+        else
+          mbist_hold_hidden = 1;
+      end
+    end
+    if (snap_cmd_ready)
+      ready_high_edge = core_edge;
+  endfunction
+
   function automatic void judge_mbist(input lookup_t lookup);
     logic hits [4];
     logic [15:0] actions [4];
@@ -445,6 +476,7 @@ module nadir_emt_tb;
         fail($sformatf("lookup of %h blocked again after the clear had started", lookup.key));
       else
         mbist_phase = 1;
+      mbist_blocked_edge = lookup.edge_n;
       return;
     end
     if (mbist_phase == 0) begin
@@ -459,6 +491,8 @@ module nadir_emt_tb;
     end
     if (snap_result_hit)
       fail($sformatf("lookup of %h hit after MBIST blocked the banks", lookup.key));
+    if (mbist_phase == 1)
+      mbist_unblocked_edge = lookup.edge_n;
     mbist_phase = 2;
   endfunction
 
@@ -887,6 +921,7 @@ module nadir_emt_tb;
         ring_responses.push_back('{status: response_status, data: response_data, edge_n: ring_edge});
         ring_responses_seen++;
         last_response_edge = ring_edge;
+        response_core_edge = core_edge;
         node_busy = 0;
       end
     endcase
@@ -938,6 +973,7 @@ module nadir_emt_tb;
   int ring_responses_seen = 0;
   int sweep_answers [4] = '{0, 0, 0, 0};
   longint last_response_edge = -100;
+  longint response_core_edge = -1;
   longint ring_spacing_least = 1000;
   logic [7:0] my_node = 8'h2C;
   int ring_accesses = 0;
@@ -1923,17 +1959,54 @@ module nadir_emt_tb;
     // ---------------------------------------------------------------------------------------------
     // Run: mbist
 
-    task mbist_start();
+    task mbist_start(input string label = "");
       first_ready_pending = 0;
       mbist_window = 1;
       mbist_phase = 0;
       mbist_clear_pending = 1;
+
+      // Arm the run timer
+      mbist_label = label;
+      mbist_hold_hidden = 0;
+      mbist_hold_edge = -1;
+      mbist_answer_edge = -1;
+      mbist_blocked_edge = -1;
+      mbist_unblocked_edge = -1;
+      mbist_ready_edge = -1;
+      mbist_timing = 1;
+
       ring_write(REG_CONTROL, (32'h1 << CONTROL_MBIST_START) | (32'h1 << CONTROL_RETRY_ENABLE));
+      mbist_answer_edge = response_core_edge;
     endtask
 
     // mbist_done stays set from an earlier run, so wait to see the run busy first
     task mbist_finish(input bit expect_block);
+      logic [31:0] value;
+      longint sent_edge;
+      longint busy_sent_edge;
+      longint idle_answer_edge;
+      longint start_edge;
+      longint done_first;
+      longint done_last;
+      string done_cycles;
+      string origin;
+      int reads;
+
       poll_status(32'h1 << STATUS_MBIST_BUSY, 32'h1 << STATUS_MBIST_BUSY, 100, "the MBIST run to start");
+
+      // Poll until mbist_busy falls, noting when the last busy read left and the first idle one came back
+      reads = 0;
+      value = 32'h1 << STATUS_MBIST_BUSY;
+      busy_sent_edge = core_edge;
+      while (value[STATUS_MBIST_BUSY] && reads < 400) begin
+        sent_edge = core_edge;
+        read_status(value);
+        reads++;
+        if (value[STATUS_MBIST_BUSY])
+          busy_sent_edge = sent_edge;
+      end
+      idle_answer_edge = core_edge;
+
       poll_status(32'h7, 32'h1 << STATUS_MBIST_DONE, 400, "the MBIST run and its clear to end");
       wait_core(CLEAR_CYCLES + 40);
       poll_status(32'h7, 32'h1 << STATUS_MBIST_DONE, 10, "the clear after MBIST to end");
@@ -1946,6 +2019,38 @@ module nadir_emt_tb;
         present_keys.delete();
         mbist_clear_pending = 0;
       end
+
+      // Report the run time in core cycles. STATUS first reads mbist_done one edge after the edge that
+      // samples the first lookup the block lets through, because the clear starts one edge after
+      // mbist_done is set and a lookup meets the bank gate one edge after its sample. A gap in the keys
+      // leaves a range. mbist_busy falls two edges after mbist_done, which the STATUS reads must bracket.
+      mbist_timing = 0;
+      if (mbist_blocked_edge < 0 || mbist_unblocked_edge < 0 || mbist_ready_edge < 0 || mbist_answer_edge < 0) begin
+        fail($sformatf("%s: MBIST run not timed (blocked %0d, unblocked %0d, ready %0d, response %0d)",
+                       mbist_label, mbist_blocked_edge, mbist_unblocked_edge, mbist_ready_edge, mbist_answer_edge));
+        return;
+      end
+      if (mbist_hold_edge > mbist_answer_edge)
+        fail($sformatf("%s: hold seen at edge %0d, after the write's response at edge %0d", mbist_label,
+                       mbist_hold_edge, mbist_answer_edge));
+      if (busy_sent_edge >= mbist_unblocked_edge + 2 || idle_answer_edge <= mbist_blocked_edge + 3)
+        fail($sformatf("%s: STATUS read busy from edge %0d and idle by edge %0d, block lifted after edge %0d to %0d",
+                       mbist_label, busy_sent_edge, idle_answer_edge, mbist_blocked_edge, mbist_unblocked_edge));
+      start_edge = mbist_hold_hidden ? mbist_answer_edge : mbist_hold_edge;
+      done_first = mbist_blocked_edge + 2 - start_edge;
+      done_last = mbist_unblocked_edge + 1 - start_edge;
+      if (done_first == done_last)
+        done_cycles = $sformatf("%0d", done_last);
+      else
+        done_cycles = $sformatf("%0d to %0d", done_first, done_last);
+      if (mbist_hold_hidden)
+        origin = $sformatf("hold hidden by the closed command port, timed from the write's response at edge %0d",
+                           mbist_answer_edge);
+      else
+        origin = $sformatf("hold at edge %0d, write's response %0d cycles later", mbist_hold_edge,
+                           mbist_answer_edge - mbist_hold_edge);
+      $display("mbist: %s: %s, mbist_done after %s cycles, cmd_ready after %0d cycles", mbist_label, origin,
+               done_cycles, mbist_ready_edge - start_edge);
     endtask
 
     task mbist_expect(input int failed_macro, input int failed_address);
@@ -1978,7 +2083,7 @@ module nadir_emt_tb;
       key_hit_percent = 90;
       keys_on(KEYS_PATTERN, 0);
       wait_core(30);
-      mbist_start();
+      mbist_start("clean run");
       tag = command_push(OP_INSERT, random_key(), 16'h0101);
       mbist_finish(1);
       wait_commands();
@@ -1995,7 +2100,11 @@ module nadir_emt_tb;
         sram_fault_pkg::fault_bit = macro == 8 ? 45 : (29 * macro + 13) % 128;
         sram_fault_pkg::fault_value = macro % 2 == 1;
         sram_fault_pkg::fault_macro = macro;
-        mbist_start();
+
+        // Look up in every cycle to time the end of the block to the edge. No command or retry waits for
+        // the banks here, so the broken two-in-three rule costs nothing.
+        keys_on(KEYS_EVERY);
+        mbist_start($sformatf("stuck bit in macro %0d", macro));
         mbist_finish(0);
         sram_fault_pkg::fault_macro = -1;
         mbist_expect(macro, address);
@@ -2013,7 +2122,7 @@ module nadir_emt_tb;
       while (!tag_finished(tag) && record_of(tag) < 0)
         @(negedge core_clk);
       wait_core(60);
-      mbist_start();
+      mbist_start("search into the stash");
       void'(command_push(OP_INSERT, keys[13], 16'h5252));
       mbist_finish(1);
       wait_commands();
@@ -2074,7 +2183,8 @@ module nadir_emt_tb;
       note("MBIST requested during the clear after a core reset");
       core_reset_pulse();
       wait_ring(6);
-      mbist_start();
+      mbist_start("start during the clear after reset");
+      keys_on(KEYS_EVERY);
       mbist_finish(0);
       mbist_expect(-1, 0);
       command_wait_status(OP_INSERT, keys[1], 16'h2, status);

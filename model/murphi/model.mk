@@ -1,4 +1,4 @@
-# Murphi models of the move sequence
+# Murphi models of the move sequence and the move step search
 
 MODEL_SOURCE ?= model/murphi
 MODEL_BUILD ?= build/murphi
@@ -10,6 +10,11 @@ MURPHI_MODELS := move_messages move_pipeline
 # a deadlock there. The pipeline clock always has a next edge.
 RUMUR_DEADLOCK_move_messages := stuck
 RUMUR_DEADLOCK_move_pipeline := stuttering
+
+# Time every step of a three-move insert on the RTL under every legal key pattern
+PYTHON ?= python3
+SEARCH_BUILD ?= build/move_search
+SEARCH_THREADS ?= 2
 
 .PHONY: model
 model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%)
@@ -23,6 +28,7 @@ model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%)
 	  fi; \
 	  echo "model: $$name passed"; \
 	done
+	$(PYTHON) model/move_step_search.py --build $(SEARCH_BUILD) --threads $(SEARCH_THREADS)
 
 $(MODEL_BUILD)/%: $(MODEL_SOURCE)/%.m $(MODEL_SOURCE)/model.mk
 	@command -v rumur > /dev/null || { echo "model: rumur not found, install the Debian package rumur"; exit 1; }
