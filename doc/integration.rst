@@ -9,8 +9,10 @@ specification (``doc/specification.rst``). This document gives what you need to 
 time and test it in the chip.
 
 Figures marked signoff_r4 come from the fourth layout, built by ``make signoff`` from a fresh clone of
-commit 87104fd and judged in the sign-off run of that name. They will change with the final layout, and
-the files listed below always hold the figures of the layout that they were written from.
+commit 87104fd and judged in the sign-off run of that name. Figures marked model_r4 come from the same
+layout, with its hand-off views written again by the current ``make handoff`` scripts and its port timing
+repeated in sessions that reproduce sign-off's own to within 0.05 ps. They will change with the final
+layout, and the files listed below always hold the figures of the layout that they were written from.
 
 Hand-off views
 --------------
@@ -34,7 +36,7 @@ File                            Content
 ``nadir_emt_shift.sdc``         Scan shift constraints, written the same way
 ``nadir_emt_mbist.sdc``         Memory BIST constraints, written the same way
 ``nadir_emt_pins.txt``          Pin order: name, direction, side, layer, centre and clock of every signal pin
-``nadir_emt_clocks.txt``        Clock insertion delays at SS, TT and FF, and the latency of the port budgets
+``nadir_emt_clocks.txt``        Clock insertion delays at SS, TT and FF, and the arrivals the port budgets count from
 ``nadir_emt_scan_chains.tsv``   Scan chain order
 ``ir/``                         Static IR map at 1.25 times peak power, written by ``make handoff-ir``
 =============================== =============================================================================
@@ -108,8 +110,8 @@ Clock insertion delay
 The table gives the arrival of the rising clock edge at the register clock pins and at the macro clock pins,
 measured from the edge at the input of the pin's driver, with the constraints' ``BUFx2_ASAP7_75t_L`` driving
 the pin and without derates. Clock gates are not counted as sinks. The core clock pin has 21.0 fF of load
-(the model's pin capacitance), and the buffer takes about 50 ps of the core tree's delay to drive it, which
-a stronger driver of yours gives back.
+(the model's pin capacitance), and the buffer takes 61 ps of the core tree's delay at SS and 22 ps at FF to
+drive it (8 and 4 ps on the ring clock, model_r4), which a stronger driver of yours gives back.
 
 ======== ============= ================ ======= ========= ========= =========
 Corner   Tree          Sinks            Count   Min ps    Mean ps   Max ps
@@ -131,70 +133,130 @@ purpose, as the specification derives under "Macro clock". The ring tree is buil
 delay, because both trees take one clock in shift mode.
 
 Every port budget counts from the mean clock arrival at the block's registers, with the 5% derates of the
-constraints, as sign-off measures it. The hand-off constraints resolve each budget to a plain number at the
-clock pin: an input delay is the budget plus this latency, and an output delay is the budget less it. Setup
-budgets take the latency at SS and hold budgets the latency at FF, where each check binds.
+constraints, as sign-off measures it. Sign-off takes the register nearest the mean and counts a setup budget
+from its late arrival and a hold budget from its early arrival, about 5% either side of the mean. The
+hand-off constraints resolve each budget the same way to a plain number at the clock pin. An input delay is
+the budget plus the arrival, and an output delay is the budget less it. Setup budgets take the late arrival
+at SS and hold budgets the early arrival at FF, where each check binds.
 
-========== ========== ========== ========== ==============================================
-Clock      SS         TT         FF         Used in
-========== ========== ========== ========== ==============================================
-core_clk   321.9 ps   236.6 ps   190.5 ps   Key, result, command and status budgets
-ring_clk   309.5 ps   222.4 ps   173.3 ps   Ring budgets
-scan_clk   321.6 ps   \-         190.0 ps   Every port budget in shift mode
-========== ========== ========== ========== ==============================================
+========== =========== =========== =========== =========== ==============================================
+Clock      SS mean     SS late     FF mean     FF early    Used in
+========== =========== =========== =========== =========== ==============================================
+core_clk   321.9 ps    347.8 ps    190.5 ps    176.1 ps    Key, result, command and status budgets
+ring_clk   309.5 ps    336.9 ps    173.3 ps    159.7 ps    Ring budgets
+scan_clk   321.6 ps    347.2 ps    190.0 ps    176.8 ps    Every port budget in shift mode
+========== =========== =========== =========== =========== ==============================================
 
-Figures of signoff_r4. For example, the key's 450 ps budget becomes ``set_input_delay -max 771.9`` and its
-hold budget of 0 becomes ``-min 190.5`` on ``core_clk``. Timed at the other corner, each budget is off by
-the difference of the two latencies, about 131 ps (136 ps on the ring clock), tighter for an input and
-looser for an output. Use the files for setup at SS and hold at FF, or take the budgets from the
-specification and add the latency of the corner that you time.
+Figures of model_r4. For example, the key's 450 ps budget becomes ``set_input_delay -max 797.8`` and its
+hold budget of 0 becomes ``-min 176.1`` on ``core_clk``. With these numbers, the hand-off functional
+constraints give every budgeted port of the signed-off layout sign-off's slack to within 0.05 ps at SS setup
+and FF hold (model_r4). Timed at the other corner, each budget is off by the difference of the two
+arrivals, 120 to 150 ps, tighter for an input and looser for an output. Use the files for setup at SS and
+hold at FF, or take the budgets from the specification and add the arrivals of the corner that you time.
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each Liberty view is written in a session of its own with only its corner loaded, because with both
-corners loaded the fast view takes the slow clock-to-output. Its arcs count from the block's clock pin. The
-views are written without ``set_driving_cell``, because the model would otherwise count the assumed driver
-into every arc, the clock pin's included, and you add your own drivers on top. OpenSTA sets the
-constraints' derates aside while it writes a model, so the arcs carry none. The models cover the functional
-mode only.
+corners loaded the fast view takes the slow clock-to-output. Its arcs count from the block's clock pin,
+with an ideal edge there. The views are written without ``set_driving_cell``, because the model would
+otherwise count the assumed driver into every arc, the clock pin's included, and you add your own drivers on
+top. The models cover the functional mode only.
 
-Each model was compared once with sign-off's port slack on the same layout and corner by the project's
-check ``make liberty-ports``. It applies sign-off's budgets, latency, uncertainty and loads to the model's
-setup and hold at each input and its clock-to-output at each output, and compares the slack that results
-with sign-off's slack at that port. The check fails if a budgeted port lacks its arc or its slack. Its
-per-port table is written to ``build/checks/liberty_ports/``.
+OpenSTA sets the constraints' derates aside while it writes a model. Your cell derates reach the model's
+clock-to-output arcs but never a setup or hold arc, so ``make handoff`` times every clocked input again with
+the 5% derates in force (late clock and early data for hold, the reverse for setup) and writes those
+margins into the view. It also times the same margins without derates, and stops if one differs from
+OpenSTA's own by more than 0.05 ps. The derates add 10.9 to 15.6 ps to the input margins at FF and 18.5 to
+26.7 ps at SS (model_r4). The clock-to-output arcs carry no derates, and each output has one of them, from
+its latest path.
 
-=========================== ======= ======= =============== ============ ================================
-Interface                   Check   Corner  Sign-off worst  Model worst  Model less sign-off, per port
-=========================== ======= ======= =============== ============ ================================
-Key in                      Setup   SS      332.7 ps        328.9 ps     -7.5 to +2.0 ps
-Key in                      Hold    FF      25.0 ps         72.5 ps      +44.7 to +49.5 ps
-Command in                  Setup   SS      154.5 ps        152.6 ps     -8.8 to -0.3 ps
-Command in                  Hold    FF      14.7 ps         62.6 ps      +46.9 to +50.9 ps
-Ring in                     Setup   SS      3,684.8 ps      3,732.5 ps   +46.4 to +47.7 ps
-Ring in                     Hold    FF      12.4 ps         38.3 ps      +25.9 to +28.4 ps
-Result out                  Setup   SS      362.4 ps        427.3 ps     +61.8 to +66.2 ps
-Result out                  Hold    FF      54.3 ps         39.2 ps      -17.0 to -11.7 ps
-Status and cmd_ready out    Setup   SS      283.8 ps        354.4 ps     +63.9 to +70.6 ps
-Status and cmd_ready out    Hold    FF      70.9 ps         57.3 ps      -13.6 to -12.1 ps
-Ring out                    Setup   SS      3,827.7 ps      3,831.2 ps   +3.1 to +5.0 ps
-Ring out                    Hold    FF      40.5 ps         44.9 ps      +4.4 to +5.7 ps
-=========================== ======= ======= =============== ============ ================================
+In your analysis, drive the clock pins from your own tree and apply your own cell derates to the model as to
+the rest of the chip, but give its setup and hold arcs no check derate. Count each output pin's capacitance
+in the model (the block's own wire to the pin, up to 12 fF) into the load of its clock-to-output table.
 
-Figures of signoff_r4, from the views of that layout. No port arc passes through an SRAM macro, so no arc
-of this table rests on the typical-only macro views. The eight reserved inputs ``cmd_entry[127:120]`` are
-unread and have no arc.
+Comparison with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The differences are even within each interface, and they come from what the model leaves out. The model
-takes the clock pin's edge as ideal, so it loses the 50 ps that the ``BUFx2`` driver adds to the core
-tree in sign-off (5 ps on the ring clock, whose pin drives one small buffer). That makes the model's
-clock-to-output earlier and its input hold smaller. The model also carries no derates, and each output has
-one clock-to-output, the latest, which sets its hold slack below sign-off's. In your analysis, drive the
-clock pins from your own tree, apply your own derates to the model as to the rest of the chip, and count
-each output pin's capacitance in the model (the block's own wire to the pin, up to 12 fF) into the load of
-its clock-to-output table, as this comparison does. Input hold is where the model reads most optimistic,
-by up to 51 ps.
+The project's check ``make liberty-ports`` applies sign-off's budgets, mean arrival, uncertainty and loads to
+the model's setup and hold at each input and its clock-to-output at each output, and compares the slack that
+results with sign-off's slack at that port on the same layout and corner. It fails if a budgeted port lacks
+its arc or its slack. Its per-port table is written to ``build/checks/liberty_ports/``.
+
+The first table splits the model's slack less sign-off's, per port in ps, for the views written from the
+signoff_r4 layout before the derates were added to the input arcs. Each part is the change in port slack
+when one setting of sign-off's timing is taken away, in the order of the columns, and the parts add up to
+the difference to within 0.1 ps (model_r4). A range runs over the ports of the interface.
+
+========== ======== ============== ========= ============ ======= ======= ============ ============
+Interface  Check    Difference     Reference Derates      Driver  Clock   Data edge    Output arc
+                                                                  edge
+========== ======== ============== ========= ============ ======= ======= ============ ============
+Key in     Setup SS -7.5 to 2.0    25.9      22.6 to 27.1 -39.0   -21.8   3.6 to 11.7  \-
+Key in     Hold FF  44.7 to 49.5   14.4      13.3 to 15.4 15.0    6.6     -5.8 to -1.7 \-
+Command in Setup SS -8.8 to -0.3   25.9      22.7 to 29.6 -39.0   -21.8   3.5 to 7.1   \-
+Command in Hold FF  46.9 to 50.9   14.4      12.8 to 16.8 15.0    6.6     -3.4 to -1.6 \-
+Ring in    Setup SS 46.4 to 47.7   27.4      20.4 to 24.3 -3.5    -4.1    3.5 to 6.2   \-
+Ring in    Hold FF  25.9 to 28.4   13.6      11.6 to 13.0 2.0     1.7     -3.0 to -1.9 \-
+Result out Setup SS 61.8 to 66.2   -25.9     23.5 to 26.7 42.4    21.4    \-           0.2 to 4.2
+Result out Hold FF  -17.0 to -11.7 -14.4     12.7 to 14.1 -13.8   -6.8    \-           4.9 to 9.5
+Status out Setup SS 63.9 to 70.6   -25.9     25.0 to 27.9 42.4    21.4    \-           0.5 to 4.9
+Status out Hold FF  -13.6 to -12.1 -14.4     13.5 to 14.7 -13.8   -6.8    \-           6.8 to 8.8
+Ring out   Setup SS 3.1 to 5.0     -27.4     21.3 to 22.6 4.1     4.1     \-           0.2 to 1.8
+Ring out   Hold FF  4.4 to 5.7     -13.6     11.1 to 11.7 -1.8    -1.7    \-           10.0 to 11.3
+========== ======== ============== ========= ============ ======= ======= ============ ============
+
+Figures of signoff_r4 (difference) and model_r4 (parts). Status out includes ``cmd_ready``. The parts are:
+
+- Reference. Sign-off sends an input's data from the early arrival of the reference register on a hold
+  path and from its late arrival on a setup path, and gives no reconvergence credit against the capture
+  clock, although both share the tree. At an output it takes the same arrivals as the required time. The
+  check counts every budget from the mean instead.
+- Derates. The 5% derates on the block's own clock and data paths, which OpenSTA leaves out of a model.
+- Driver. The delay of the constraints' ``BUFx2_ASAP7_75t_L`` to the clock pin.
+- Clock edge. The same buffer's slow edge at the clock pin (68 ps at FF and 140 ps at SS on ``core_clk``,
+  7 and 14 ps on ``ring_clk``), which slows the block's first clock buffer. The model sees an ideal edge.
+- Data edge. The buffer's edge at a data input, which slows the first cell behind it.
+- Output arc. Each output has one clock-to-output arc, from its latest path. Without derates the earliest
+  path is still 5 to 11 ps shorter at FF, because the kit's cells take the low end of their pin capacitance
+  range on a min path. At SS the part is the error of the arc's load table.
+
+The hold uncertainty (10 ps) and the budget are the same on both sides. At the ring inputs, for example,
+``ring_in_data[0]`` has 43.2 ps of hold slack in sign-off and 71.4 ps in those views. Sign-off sends its
+data at the reference register's early arrival (159.7 ps) instead of the mean (173.3 ps), 13.6 ps. The
+capture clock path is 5% late and the data path (two hold buffers and the input buffer) 5% early, 8.9 and
+3.9 ps. The buffer on ``ring_clk`` delays the capture clock by 3.7 ps (2.0 ps its own delay, 1.7 ps its
+edge), and its edge on the data pin slows the data by 1.9 ps, which the model does not count. Together
+that is 28.2 ps.
+
+The current views carry the derates in their input arcs, which removes that part at the inputs. The table
+below gives the check's difference for them and the margin that you must hold back when you time from the
+model. The margin assumes that you time with your own clock tree, launch paths and cell derates as described
+above, and that your clock and data edges at the pins are as slow as the constraints' buffer gives. It is the
+clock edge at input hold and output setup, the data edge at input setup and the output arc at the outputs.
+A faster clock edge needs less, and the other parts are covered by your own timing or make the model
+pessimistic.
+
+========== ======== ================ ================= ================
+Interface  Check    Sign-off worst   Difference        Hold back
+========== ======== ================ ================= ================
+Key in     Setup SS 332.7 ps         -28.2 to -19.7    11.7 ps
+Key in     Hold FF  25.0 ps          31.6 to 35.4      6.6 ps
+Command in Setup SS 154.5 ps         -28.3 to -25.0    7.1 ps
+Command in Hold FF  14.7 ps          34.1 to 35.5      6.6 ps
+Ring in    Setup SS 3,684.8 ps       23.9 to 26.7      6.2 ps
+Ring in    Hold FF  12.4 ps          14.6 to 15.7      1.7 ps
+Result out Setup SS 362.4 ps         61.8 to 66.2      25.6 ps
+Result out Hold FF  54.3 ps          -17.0 to -11.7    9.5 ps
+Status out Setup SS 283.8 ps         63.9 to 70.6      26.3 ps
+Status out Hold FF  70.9 ps          -13.6 to -12.1    8.8 ps
+Ring out   Setup SS 3,827.7 ps       3.1 to 5.0        5.9 ps
+Ring out   Hold FF  40.5 ps          4.4 to 5.7        11.3 ps
+========== ======== ================ ================= ================
+
+Figures of signoff_r4 (sign-off) and model_r4 (difference and margin). No port arc passes through an SRAM
+macro, so no arc of these tables rests on the typical-only macro views. The eight reserved inputs
+``cmd_entry[127:120]`` are unread and have no arc.
 
 Supply and bumps
 ----------------
@@ -265,12 +327,15 @@ time.
 3. Read MBIST_FAIL (0x03). Bit *n* is set for each macro that failed (0 to 7 the banks, 8 the queue).
 4. For a failed macro, read MBIST_ADDR\ *n* (0x08 + *n*) for the first failing address.
 
-A run takes about 5,400 core cycles (6.0 us at 900 MHz), the specification's count under "Registers, ring
-and MBIST": 5,120 cycles of March C- on all nine macros in parallel, with the hold of the engine before it
-and the 256-cycle clear of the banks after it. The copies run independently, so you can start every copy
-on a ring before you poll the first. The table and the stash are lost in every run, and lookups are
-answered with a miss and ``result_error`` until the clear has started. Constrain the block with the MBIST
-constraints for timing of this mode.
+With the command port idle, bench run ``mbist`` measured 5,131 to 5,133 core cycles (5.70 us at 900 MHz)
+from the first ``cmd_ready`` pulse that the run suppresses to STATUS.mbist_done, and 5,391 or 5,392 cycles
+(5.99 us) until ``cmd_ready`` was high again after the 256-cycle clear of the banks. The Nadir-EMT interface
+gives each run's figures under "Memory BIST". Most of the run is 5,120 cycles of March C- on all nine macros
+in parallel. mbist_busy falls when the clear starts, so step 2 can end about 260 cycles before the port
+takes commands again. A command or a clear in progress at the start delays the run. The copies run
+independently, so you can start every copy on a ring before you poll the first. The table and the stash are
+lost in every run, and lookups are answered with a miss and ``result_error`` until the clear has started.
+Constrain the block with the MBIST constraints for timing of this mode.
 
 Register ring
 -------------

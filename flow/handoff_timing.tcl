@@ -46,15 +46,21 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Record the mean register clock arrival
-# This is the latency that the port budgets of the mode count from, with the
-# SDC's drivers and derates, as sign-off measures it.
+# Record the arrivals that the port budgets count from
+# A budget counts from the mean register clock arrival, with the SDC's
+# drivers and derates. Sign-off takes the register nearest the mean, at its
+# early arrival on a min path and its late arrival on a max path, which
+# are about 5% either side of the mean.
 set facts [open $out_dir/handoff_timing_${mode}_$analysis_corner.tcl w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set latency [mean_clock_arrival $name]
-  puts $facts [list latency $name $latency]
-  puts [format "handoff_timing: %s mean register arrival %.1f ps" $name $latency]
+  set reference [lindex [at_mean_arrival $name] end]
+  set early [get_property $reference arrival_min_rise]
+  set late [get_property $reference arrival_max_rise]
+  puts $facts [list reference $name $early $late]
+  puts [format "handoff_timing: %s mean register arrival %.1f ps, %s early %.1f ps, late %.1f ps" \
+    $name $latency [get_full_name $reference] $early $late]
 }
 
 # Record the insertion delay of each tree
