@@ -88,28 +88,38 @@ $(HANDOFF_DIR)/handoff.key: $(ECO_ODB) FORCE
 	$(call write_key,$@,$(HANDOFF_INPUTS))
 
 # The Liberty views are written by sta, one corner a session, because with
-# both corners loaded the fast view takes the slow clock-to-output.
-$(HANDOFF_STAMP): $(HANDOFF_DIR)/handoff.key
-	@mkdir -p $(HANDOFF_DIR)
-	@rm -f $(PNR_DIR)/handoff_timing_*.tcl
-	$(call run_openroad,handoff,handoff)
+# both corners loaded the fast view takes the slow clock-to-output. The
+# recipe takes the layout folder and the hand-off folder, so that every
+# release level writes its views the same way.
+define write_handoff_views
+	@mkdir -p $(2)
+	@rm -f $(1)/handoff_timing_*.tcl
+	@echo "handoff: openroad flow/handoff.tcl on $(1)"
+	@start=$$(date +%s); \
+	PNR_DIR=$(1) HANDOFF_DIR=$(2) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/handoff.log; \
+	echo "handoff: $$(( $$(date +%s) - start )) s, log in $(1)/handoff.log"
 	@for run in $(HANDOFF_TIMING); do \
 	  mode=$${run%%:*}; corner=$${run##*:}; \
 	  echo "handoff: clock arrivals, $$mode mode at the $$corner corner"; \
-	  MODE=$$mode CORNER=$$corner $(OPENROAD) flow/handoff_timing.tcl > $(PNR_DIR)/handoff_timing_$${mode}_$$corner.log 2>&1 || \
-	    { tail -20 $(PNR_DIR)/handoff_timing_$${mode}_$$corner.log; exit 1; }; \
-	  grep '^handoff_timing:' $(PNR_DIR)/handoff_timing_$${mode}_$$corner.log; \
+	  PNR_DIR=$(1) HANDOFF_DIR=$(2) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/handoff_timing.tcl \
+	    > $(1)/handoff_timing_$${mode}_$$corner.log 2>&1 || \
+	    { tail -20 $(1)/handoff_timing_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^handoff_timing:' $(1)/handoff_timing_$${mode}_$$corner.log; \
 	done
-	tclsh flow/handoff_sdc.tcl
+	PNR_DIR=$(1) HANDOFF_DIR=$(2) tclsh flow/handoff_sdc.tcl
 	@for corner in slow fast; do \
 	  echo "handoff: Liberty view at the $$corner corner"; \
-	  rm -f $(HANDOFF_DIR)/nadir_emt_$$corner.lib; \
-	  CORNER=$$corner $(STA) flow/handoff_liberty.tcl > $(PNR_DIR)/handoff_$$corner.log 2>&1 || \
-	    { tail -20 $(PNR_DIR)/handoff_$$corner.log; exit 1; }; \
-	  grep '^Handoff:' $(PNR_DIR)/handoff_$$corner.log; \
-	  test -s $(HANDOFF_DIR)/nadir_emt_$$corner.lib; \
+	  rm -f $(2)/nadir_emt_$$corner.lib; \
+	  PNR_DIR=$(1) HANDOFF_DIR=$(2) CORNER=$$corner $(STA) flow/handoff_liberty.tcl > $(1)/handoff_$$corner.log 2>&1 || \
+	    { tail -20 $(1)/handoff_$$corner.log; exit 1; }; \
+	  grep '^Handoff:' $(1)/handoff_$$corner.log; \
+	  test -s $(2)/nadir_emt_$$corner.lib; \
 	done
-	@touch $@
+	@touch $(2)/views.done
+endef
+
+$(HANDOFF_STAMP): $(HANDOFF_DIR)/handoff.key
+	$(call write_handoff_views,$(PNR_DIR),$(HANDOFF_DIR))
 
 # Static IR map for the hand-off
 # It needs a sign-off run with power and the project's IR-map check, so it
