@@ -27,6 +27,8 @@ route_r4    87104fd  routed       -4.8     -4.8     +7.0      0         0       
 signoff_r4t 87104fd~ sign-off     +31.8    0        +7.0      0         0       4,412      011_fourth_layout.rst
 eco_r4      87104fd  ECO reroute  +31.9    0        +9.5      n/a       0       not read   008_eco_reroute.rst
 signoff_r4  87104fd  sign-off     +31.9    0        +9.5      0         0       4,413      011_fourth_layout.rst
+signoff_r5  01662ce  sign-off     +31.9    0        +9.5      0         0       4,413      012_release_1_0.rst
+release_1_0 01662ce  release bars +31.9    0        +9.5      0         0       4,413      012_release_1_0.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
 ``db4a702~`` marks runs made on the working tree just before that commit, with ``STASH_DEPTH`` at 8. The
@@ -47,3 +49,5 @@ it after the metal-free ECO round of 760ac39, with the row for the shift miss st
 ECO round of 87104fd on ``route_r4``'s finished layout, judged by ``signoff run --only`` placement,
 parasitics, slack, electrical, routing, drc and lvs. ``signoff_r4`` is ``make signoff`` from a fresh clone of
 87104fd with an empty build folder, judged again at a98f08c with the committed hand-off views.
+``signoff_r5`` is ``make signoff`` in a clean clone of the release commit 01662ce on ``signoff_r4``'s build
+folder, in which no stage ran again, and ``release_1_0`` is ``signoff run --release`` on the same layout.

@@ -7,19 +7,26 @@ twelve-entry stash. It is built in ASAP7 at 900 MHz and placed 64 times on the s
 
 ![Routed layout](runs/layout.png)
 
-The block is **signed off**: `make signoff` from a fresh clone with an empty build folder rebuilt it to GDS,
-and the sign-off command gave SIGNOFF PASS with every own check and the four-state check passing (run
-`signoff_r4`).
+**Release 1.0** is commit 01662ce, the signed-off block. `make signoff` in a clean clone of that commit gave
+SIGNOFF PASS with every own check and the four-state check passing (run `signoff_r5`), and
+`signoff run signoff/nadir_emt.toml --release` on the same layout gave SIGNOFF PASS (run `release_1_0`,
+`runs/012_release_1_0.rst`). Nothing is open in `signoff/pending`.
+
+## Releases
+
+| Release | Commit | What it changed | Sign-off |
+|---|---|---|---|
+| 1.0 | 01662ce | The signed-off block | `make signoff` (`signoff_r5`) and `--release` (`release_1_0`): SIGNOFF PASS |
 
 ## Targets and results
 
-Layout figures come from the sign-off run `signoff_r4`: `make signoff` from a fresh clone of 87104fd with an
-empty build folder gave SIGNOFF PASS, and after the hand-off views of that layout were committed (a98f08c),
-`make signoff` in the same checkout, moved to a98f08c, reran only the sign-off command and the checks, which
-compared the committed views with the built ones and passed again (`runs/011_fourth_layout.rst`). Bench
-figures come from the same run.
+Layout figures come from the layout of release 1.0. It was built by `make signoff` from a fresh clone of 87104fd
+with an empty build folder (run `signoff_r4`, `runs/011_fourth_layout.rst`), and no input of a layout stage has
+changed since. `signoff_r5`, `make signoff` in a clean clone of the release commit on that build folder, reran
+only the hand-off views' checks, the sign-off command and the own checks, and gave the same figures to the last
+digit. Bench figures come from the same runs.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (release 1.0) | Run |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C with OCV | 1.111 ns, WNS at least 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | signoff_r4 |
 | Setup at TT / FF (func) | at least 0 | +249.3 / +299.9 ps | signoff_r4 |
@@ -47,7 +54,7 @@ figures come from the same run.
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module,
-Python 3 and, for `make model`, rumur from Debian. The ASAP7 platform is read in place from
+Python 3 and, for `make model`, rumur from Debian and Verilator. The ASAP7 platform is read in place from
 `$FLOW_HOME/platforms/asap7`.
 
 ## Use
@@ -56,7 +63,7 @@ Python 3 and, for `make model`, rumur from Debian. The ASAP7 platform is read in
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check. `.ci/run` calls it. |
 | `make bench` | The twelve testbench runs in Verilator |
-| `make model` | The Murphi models of the move sequence (rumur, outside CI) |
+| `make model` | The Murphi models of the move sequence and the move step search on the RTL (rumur and Verilator, outside CI) |
 | `make synth`, `make place`, `make route`, `make finish` | The flow stage by stage, each saving a database under `build/nadir_emt/` |
 | `make eco` | The ECO round on the finished layout: delay cells where hold in either mode is under 10 ps, a reroute of their nets and their neighbours' alone, then a swap of LVT cells to SLVT on setup paths and slow nets (`runs/008_eco_reroute.rst`); sign-off judges its layout |
 | `make congestion` | The global-route congestion map of the clock-tree database |
@@ -86,19 +93,21 @@ folder.
 
 ## Status
 
-Figures are from `signoff_r4` unless named otherwise.
+Figures are from `signoff_r4` and `signoff_r5` (the same layout) unless named otherwise.
 
-Closed: the specification and interface, the reference model, the Murphi models of the move sequence, the RTL
+Closed in release 1.0: the specification and interface, the reference model, the Murphi models of the move
+sequence and the search that times each move step on the RTL under every legal key pattern, the RTL
 of every unit (frozen at 5155ed4 with the outline above), the testbench (twelve runs), coverage (99.8% of
 lines, 98.9% of branches), mutants (29 of 30 and 19 of 20 caught), the flow from RTL to a routed, filled and
 streamed layout with an ECO round that adds cells and reroutes them, `make signoff` from a fresh clone, every
-check of the sign-off command, every own check and the four-state check, and the hand-off views.
+check of the sign-off command, every own check and the four-state check, the hand-off views, and the release
+bars (`release_1_0`).
 
 `make signoff` of `signoff_r4` took 7,596 s at 8 threads, with another run of the ECO round sharing the
 machine during routing: synthesis 20 s, floorplan 10 s, power grid 42 s, placement 201 s, clock tree 183 s
 and 39 s, routing 3,553 s, finishing 72 s, the ECO round 2,429 s (2,225 s of it adding 22 delay cells and
 rerouting), then the hand-off views, the sign-off command (about 12 minutes) and the checks. The run after the
-views were committed took 854 s.
+views were committed took 854 s, and `signoff_r5`, in which no stage ran again, 1,309 s.
 
 Nothing is open in `signoff/pending`.
 
@@ -108,6 +117,9 @@ the MBIST hold keeps the command port closed). The sustained run turns stash ret
 workload has no retries in it. The flow's wire estimate before routing reads about twice the extracted
 capacitance on long signal wires, so every hold repair before routing carries margin for it (the scan inputs
 55 ps) instead of a calibrated estimate. The ECO round's detailed route walks the whole die in every pass: 22
-delay cells took 41 minutes of routing. The timing models differ from sign-off's port slack by the delay of the
-driver that the constraints assume on the clock pin, up to 51 ps on input hold, which the chip's own clock tree
-replaces; `doc/integration.rst` gives the comparison.
+delay cells took 41 minutes of routing. The timing models' input margins carry the constraints' derates from release 1.0 on, but the views
+still read input hold up to 35.5 ps better than sign-off's port slack (key and command inputs), because the
+constraints' clock driver and its edge are not in them and the own check `liberty-ports` counts from the mean
+arrival of the reference register; `doc/integration.rst` gives the parts of each difference and the margin
+that an integrator holds back. The MBIST end is taken at the ports from the first lookup that the block lets
+through after the run, not from a STATUS read in that cycle.
