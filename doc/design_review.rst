@@ -171,3 +171,71 @@ the final netlist. Findings DR-7 to DR-9 and DR-11 are judged by the sign-off ru
        have read the banks.
      - ``mbist`` (a start under line-rate lookups, results in the phases normal, miss with error, miss
        during the clear, normal)
+
+Review of ECO 1
+---------------
+
+ECO 1 (release 1.1) changes the result rule, so it was reviewed in the same way by working cases through the
+specification, the interface, the change and the RTL, and by simulating the patched RTL. Findings E1-1 to
+E1-6 came out of it. The cases that showed no fault were the alignment of the parity flag with the lookup
+read, lookups at line rate around moves, a move with one copy corrupted, a stash hit beside an odd way,
+lookups blocked by MBIST and during the clear, the first lookups after reset, engine reads, the counter's
+timing and four-state propagation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - An upset clears the valid bit of the way that holds a key. Lookups miss with ``result_error`` and
+       count, but the engine takes the way as free, so the next insert into that bucket writes over it, and
+       from then on the key misses with ``result_error`` low.
+     - High
+     - None in ECO 1. The engine does not check parity in either release, and a guard in it (an odd way
+       never free, never expanded, cleaned by a command that reads it) is a change of the engine beyond
+       this ECO. The interface states the behaviour, and the errors counted before the overwrite stay in
+       LOOKUP_ERRORS. Left open for a later release.
+     - Not covered by a test of its own. ``delete_modify`` covers the valid-bit upset up to the overwrite.
+   * - E1-2
+     - A search expands a way whose stored key is corrupted and moves the odd word into the other table,
+       where the key no longer raises the error and lookups of other keys with that bucket do.
+     - Medium
+     - None in ECO 1, for the reason of E1-1. The interface states that a search can move such a word.
+     - ``insert_paths`` (a search that reads a corrupted way answers as the reference model says, with no
+       result and no count)
+   * - E1-3
+     - A word with a corrupted key stays in the table after the manager inserts the key again, so lookups of
+       every key of that bucket count errors until the next clear.
+     - Medium
+     - None in ECO 1. The interface states that a word with odd parity stays until it is written over or
+       cleared.
+     - Not covered by a test of its own
+   * - E1-4
+     - A stuck-at-1 bit that MBIST finds in a table bank survives the clear, and every lookup that reads the
+       zeroed word then raises ``result_error`` and counts. The interface said that lookups are served
+       normally after the clear.
+     - Medium
+     - The RTL is right to flag a failing macro. The interface's MBIST section states the effect.
+     - ``mbist`` (a stuck-at-1 bit in bank 3, no count during the run, a lookup of the stuck word after the
+       clear misses with error and counts)
+   * - E1-5
+     - The testbench had no case for the new rule, and its result check failed any ``result_error`` on a
+       key other than the one with the planted fault, so a correct result of the new rule failed the bench.
+     - High
+     - The testbench patch of ECO 1 judges every lookup by the new rule and adds the cases below.
+     - ``delete_modify`` (key bit, valid bit and non-matching way, once in each bank), ``lookup_line_rate``
+       (empty ways and deleted keys raise nothing), ``insert_paths`` (engine reads raise nothing),
+       ``mbist``. Each new case fails on release 1.0's RTL where the rules differ.
+   * - E1-6
+     - The interface's result table, the rows of "Requests that meet" that promise ``result_error`` low,
+       the specification's lookup pipeline and the reference model's lookup took parity from matching ways
+       only.
+     - Medium
+     - All four give the release 1.1 rule and name the release 1.0 rule as such.
+     - The reference model's own check (``python3 model/nadir_model.py --selftest``, key bit, valid bit and
+       odd word beside a hit, in both releases)

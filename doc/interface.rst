@@ -176,7 +176,11 @@ The result is formed from all matches of the eight ways and the stash.
      - 1
      - OR of the pointers
      - 1
-   * - A matching way with a parity error
+   * - Any of the eight ways read has odd parity (release 1.1)
+     - as above
+     - as above
+     - 1
+   * - A matching way with a parity error (release 1.0)
      - 1
      - OR of the pointers
      - 1
@@ -190,8 +194,20 @@ The result is formed from all matches of the eight ways and the stash.
      - 0
 
 Several matches with one action pointer are a clean hit, because a key is briefly stored twice while it is
-moved or copied out of the stash. Note that a parity error on a way that does not match the key has no
-effect on the result.
+moved or copied out of the stash.
+
+Parity is checked on every word that a lookup reads, whether or not it matches, from release 1.1 on. An
+upset in the stored key or in the valid bit of the way that holds a key stops that way from matching, so
+the lookup misses, but ``result_error`` is high and the result counts in LOOKUP_ERRORS. Hit and action are
+formed from the matches as in the other rows. A free way written by a delete or by the clear is all zeros
+and has even parity. Reads of the insertion engine are not lookups and raise nothing. In release 1.0 only a
+matching way was checked, and a parity error on a way that does not match the key had no effect.
+
+The insertion engine does not check parity in either release. A word with odd parity stays in the table
+until a command or a move writes over it, or until the next clear. In particular, a way whose valid bit
+was cleared by an upset counts as free to the engine, so the next insert into that bucket can take it, and
+from then on the lost key misses with ``result_error`` low. A search can also move a way whose key is
+corrupted into the other table, where lookups of other keys read it.
 
 Command port
 ------------
@@ -547,6 +563,10 @@ You start a run by writing 1 to CONTROL.mbist_start. The run takes these steps:
 5. The engine clears the banks and the stash as after a reset, and lookups miss with ``result_error``
    low. After the clear ``cmd_ready`` comes back and lookups are served normally.
 
+A stuck bit that a run finds in a table bank stays after the clear. From release 1.1, if it leaves the
+zeroed word with odd parity, every lookup that reads that address raises ``result_error`` and counts in
+LOOKUP_ERRORS until the bank is replaced or the word is written again.
+
 For each macro the controller keeps a fail bit and the address of the first read in the run that returned
 a wrong word. Read the results once STATUS.mbist_busy is 0 and STATUS.mbist_done is 1. A write of
 mbist_start while a run is in progress is ignored. The contents of the table and the stash are lost in
@@ -658,15 +678,15 @@ bucket or resource.
      - As for an insert, with hit and miss exchanged. The key is removed by one write, from the way or from
        the stash.
    * - Lookup of a key that is being modified
-     - Every lookup hits with ``result_error`` low. The old action pointer is returned up to the write and
-       the new one after it, never the old one again. Lookups at or after the status edge return the new
+     - Every lookup hits with ``result_error`` low, unless a word that it reads has odd parity. The old
+       action pointer is returned up to the write and the new one after it, never the old one again. Lookups at or after the status edge return the new
        one.
    * - Lookup of a key that is being moved
      - Every lookup hits with the key's own action pointer and ``result_error`` low, in every cycle of every
-       move step.
+       move step, unless a word that it reads has odd parity.
    * - Lookup of a key that is being retried from the stash
      - Every lookup hits with its action pointer and ``result_error`` low, whether the retry places the key
-       or not.
+       or not, unless a word that it reads has odd parity.
    * - Key in the table and in the stash
      - Occurs only during a stash retry, between the bank write and the removal of the slot. Both copies
        carry one action pointer, so lookups return a clean hit. No command can see this state, because

@@ -61,9 +61,11 @@ interface document.
 
 While a key is being moved, or copied out of the stash, it matches in two places for a few cycles, and both
 copies carry the same action pointer. The stage-4 select forms both the OR and the AND of the matching
-action pointers. When they are equal the result is a clean hit. When they differ, or a matching way has a
-parity error, the result carries the OR with ``result_error`` set and counts in LOOKUP_ERRORS. The parity
-of a way whose key does not match is not looked at.
+action pointers. When they are equal the result is a clean hit. When they differ, or a way read has a parity
+error, the result carries the OR with ``result_error`` set and counts in LOOKUP_ERRORS. Each slice
+registers the parity of its word in stage 3, and the error is qualified by the lookup read alone, so an
+upset that stops a way from matching is still seen. Release 1.0 qualified the parity with the way's match
+and ignored it on every other way.
 
 Insertion engine
 ----------------

@@ -199,17 +199,20 @@ class FlowTable:
 
     # Lookup
 
-    def lookup_result(self, key):
+    def lookup_result(self, key, release="1.1"):
+        # Release 1.1 checks the parity of all eight words read, 1.0 only of matching ways
         hit = False
         action = 0
         actions = set()
         error = False
         for location in self.candidates(key):
             entry = unpack_entry(self.read(location))
-            if entry.valid and entry.key == key:
+            matches = entry.valid and entry.key == key
+            if matches:
                 hit = True
                 action |= entry.action
                 actions.add(entry.action)
+            if matches or release != "1.0":
                 error |= not entry.parity_ok
         for stashed_key, stashed_action in self.stash:
             if stashed_key == key:
@@ -539,6 +542,23 @@ def check_errors(test):
     test.expect("two copies, one action", table.lookup_result(key), (True, 7, False))
     table.write(Location(1, h1(key), 2), pack_entry(key, 9))
     test.expect("two copies, two actions", table.lookup_result(key), (True, 15, True))
+
+    # Upsets that stop a way from matching
+    table.clear()
+    table.insert(key, 7)
+    location = table.moves[-1].destination
+    table.write(location, table.read(location) ^ (1 << 3))
+    test.expect("key bit flipped", table.lookup_result(key), (False, 0, True))
+    test.expect("key bit flipped, release 1.0", table.lookup_result(key, "1.0"), (False, 0, False))
+    table.write(location, table.read(location) ^ (1 << 3) ^ (1 << VALID_BIT))
+    test.expect("valid bit cleared", table.lookup_result(key), (False, 0, True))
+    table.write(location, pack_entry(key, 7))
+    other = Location(location.table, location.bucket, (location.way + 1) % WAYS)
+    table.write(other, 1 << 60)
+    test.expect("odd word beside a hit", table.lookup_result(key), (True, 7, True))
+    test.expect("odd word beside a hit, release 1.0", table.lookup_result(key, "1.0"), (True, 7, False))
+    table.write(other, 0)
+    test.expect("empty ways", table.lookup_result(key), (True, 7, False))
 
 
 def check_fill(test):
