@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish eco congestion bench model ci signoff early handoff handoff-ir paths power-sources check-power-sources clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco congestion bench model ci signoff signoff-release early handoff handoff-ir paths power-sources check-power-sources clean FORCE
 
 DESIGN := nadir_emt
 THREADS ?= 8
@@ -58,8 +58,9 @@ model:
 	$(MAKE) -f model/murphi/model.mk model
 
 # Continuous integration
-ci:
+ci: eco1-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/nadir_emt_eco1.ci
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 	$(CHECK_FLOORPLAN)
@@ -87,12 +88,22 @@ check-power-sources: $(PDN_ODB)
 include tests/checks/checks.mk
 
 # Sign-off
+# Every release level that is handed over is built and judged: release 1.0
+# (the layout of the flow's stages and its ECO round) and release 1.1 (ECO
+# 1 on that layout). Each level's command and own checks all run, and the
+# target fails where any fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+# Release 1.0
 # The command judges the ECO round's layout, which the own checks read too,
 # and compares the committed hand-off views with the ones just written.
-# The command and the own checks all run, and the target fails where any fails.
 # The four-state check reads the final netlist and cell models that the scan
 # shift check writes.
-signoff: eco check-power-sources handoff
+signoff-release: eco check-power-sources handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -110,3 +121,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
 
 FORCE:
+
+# ECO 1 on release 1.0
+include eco/eco1/eco1.mk

@@ -41,6 +41,23 @@ File                            Content
 ``ir/``                         Static IR map at 1.25 times peak power, written by ``make handoff-ir``
 =============================== =============================================================================
 
+Two releases are handed over, and each has its own set of views:
+
+=========== ========================== ====================== ===============================================
+Release     Layout                     Built into             Committed under
+=========== ========================== ====================== ===============================================
+1.0         ``build/nadir_emt/7_eco``  ``build/handoff/``     ``views/``
+1.1 (ECO 1) ``build/eco1/nadir_emt/``  ``build/eco1/handoff/`` ``views/eco1/``
+            ``7_eco``
+=========== ========================== ====================== ===============================================
+
+Release 1.1 changes only the lookup's parity rule (interface, "Lookup port"). Its ECO adds eight tie cells
+in the places of fillers and reconnects 24 pins inside the block, so nothing changes at the ports: the
+abstract and the pin table of 1.1 equal those of 1.0 byte for byte, and the Liberty views differ only in
+the cell area (15,697.406 against 15,697.057 um2) and by at most 0.54 ps in the arcs of 140 pins, most of
+them key inputs whose compare logic the ECO reconnected.
+A chip built with 1.0 takes 1.1 by exchanging the GDS, netlist, SPEF and Liberty views.
+
 The netlist leaves out every cell without a signal pin (fillers of both threshold flavours and taps), and
 ``make handoff`` stops if a cell that stays has no Liberty view. Each Liberty view is written from this
 netlist after it has been read and linked in OpenSTA against the kit's Liberty at that corner. The IR map

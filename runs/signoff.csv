@@ -16,3 +16,20 @@ nadir_emt,setup_slack_ns,0.031926
 nadir_emt,synth_cells,25813
 nadir_emt,timed_endpoints,27927
 nadir_emt,wire_length_um,370171
+nadir_emt_eco1,bench_insert_cycles,44
+nadir_emt_eco1,bench_lookups_lost,0
+nadir_emt_eco1,bench_steady_end_ns,45847.1
+nadir_emt_eco1,bench_steady_start_ns,26550.1
+nadir_emt_eco1,cell_area_um2,4413.53
+nadir_emt_eco1,core_area_um2,30737
+nadir_emt_eco1,die_area_um2,31503.1
+nadir_emt_eco1,excepted_endpoints,244
+nadir_emt_eco1,exceptions,13
+nadir_emt_eco1,hold_slack_ns,0.009536
+nadir_emt_eco1,max_delays_ns,1.111
+nadir_emt_eco1,period_ns,1.111
+nadir_emt_eco1,power_mw,37.1397
+nadir_emt_eco1,setup_slack_ns,0.031925
+nadir_emt_eco1,synth_cells,26033
+nadir_emt_eco1,timed_endpoints,27927
+nadir_emt_eco1,wire_length_um,370143
