@@ -43,13 +43,12 @@ File                            Content
 
 Two releases are handed over, and each has its own set of views:
 
-=========== ========================== ====================== ===============================================
-Release     Layout                     Built into             Committed under
-=========== ========================== ====================== ===============================================
-1.0         ``build/nadir_emt/7_eco``  ``build/handoff/``     ``views/``
-1.1 (ECO 1) ``build/eco1/nadir_emt/``  ``build/eco1/handoff/`` ``views/eco1/``
-            ``7_eco``
-=========== ========================== ====================== ===============================================
+=========== ================================== ======================= ===============
+Release     Layout                             Built into              Committed under
+=========== ================================== ======================= ===============
+1.0         ``build/nadir_emt/7_eco.odb``      ``build/handoff/``      ``views/``
+1.1 (ECO 1) ``build/eco1/nadir_emt/7_eco.odb`` ``build/eco1/handoff/`` ``views/eco1/``
+=========== ================================== ======================= ===============
 
 Release 1.1 changes only the lookup's parity rule (interface, "Lookup port"). Its ECO adds eight tie cells
 in the places of fillers and reconnects 24 pins inside the block, so nothing changes at the ports: the

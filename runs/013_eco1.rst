@@ -94,7 +94,57 @@ extraction 26 s, Vt swap 52 s, shift-mode timing 39 s, 379 s in all with the GDS
 Sign-off
 --------
 
-RESULT_TABLE
+``eco1_r2`` is the sign-off command on the ECO layout with ``--record`` (8 threads, 777 s), after the
+configuration fix below. It passed every check and wrote the ECO's rows of ``runs/signoff.csv``::
+
+    PASS  frozen       6 of 6 items passed, 127 s
+    PASS  equiv        6 of 6 items passed
+    SIGNOFF PASS nadir_emt_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+=============================== ======================== ========================
+Figure                          Release 1.0 (signoff_r5) ECO 1 (eco1_r2)
+=============================== ======================== ========================
+Setup WNS, SS (func, mbist)     +31.9 ps                 +31.9 ps
+Setup WNS, TT / FF              +249.3 / +299.9 ps       +249.1 / +299.9 ps
+Hold WNS, SS / TT / FF          +16.7 / +16.5 / +9.5 ps  +16.7 / +16.5 / +9.5 ps
+Cell area                       4,413.2 um2              4,413.5 um2
+Wire length                     370,170 um               370,143 um
+Power, sustained run            37.13 mW                 37.14 mW
+IR drop at 1.25 x peak          10.47 / 11.88 mV         10.47 / 11.88 mV
+Router markers, DRC             0, 0                     0, 0
+Frozen figures                  n/a                      8 added, 0 removed, 0 resized, 0 moved,
+                                                         25 nets rerouted
+=============================== ======================== ========================
+
+The own checks (Vt mix 0.1% SLVT, clock trees, scan shift through all 16 chains, IR map, LEF abstract,
+timing models against sign-off) and the four-state check passed on the ECO layout in ``eco1_r1``. The
+abstract and pin table of the ECO layout equal release 1.0's, and the Liberty views differ by at most
+0.54 ps, in 140 pins' arcs.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c936e5f. ``signoff_r6`` is ``make signoff`` (8 threads) in a clean clone of that
+commit, on the build folder that holds both layouts. Every content key matched, so no stage ran again, and
+it judged both levels in 1,807 s::
+
+    SIGNOFF PASS nadir_emt: 30 passed; not applicable: frozen, antenna, levels, faults
+    own-checks: PASS
+    XCHECK PASS
+    SIGNOFF PASS nadir_emt_eco1: 31 passed; not applicable: antenna, levels, faults
+    own-checks: PASS
+    XCHECK PASS
+    make signoff exit 0 after 1807 s
+
+Its record check held the ECO's figures to ``eco1_r2``'s and its goals held the ECO's size (8 of 8 goals
+passed). ``release_1_1`` is the release run on the same checkout, with an output folder of its own::
+
+    signoff run signoff/nadir_emt_eco1.toml --release -j 6 --out build/signoff_release_1_1
+    SIGNOFF PASS nadir_emt_eco1: 31 passed; not applicable: antenna, levels, faults
+    signoff --release exit 0 after 987 s
+
+The ECO layout was built in the same build folder as release 1.0's, from the scripts as committed; it was
+not built again from an empty build folder.
 
 What failed or was not checked
 ------------------------------

@@ -29,6 +29,10 @@ eco_r4      87104fd  ECO reroute  +31.9    0        +9.5      n/a       0       
 signoff_r4  87104fd  sign-off     +31.9    0        +9.5      0         0       4,413      011_fourth_layout.rst
 signoff_r5  01662ce  sign-off     +31.9    0        +9.5      0         0       4,413      012_release_1_0.rst
 release_1_0 01662ce  release bars +31.9    0        +9.5      0         0       4,413      012_release_1_0.rst
+eco1_r1     c936e5f~ ECO sign-off +31.9    0        +9.5      0         0       4,414      013_eco1.rst
+eco1_r2     c936e5f~ ECO sign-off +31.9    0        +9.5      0         0       4,414      013_eco1.rst
+signoff_r6  c936e5f  sign-off     +31.9    0        +9.5      0         0       4,414      013_eco1.rst
+release_1_1 c936e5f  release bars +31.9    0        +9.5      0         0       4,414      013_eco1.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
 ``db4a702~`` marks runs made on the working tree just before that commit, with ``STASH_DEPTH`` at 8. The
@@ -51,3 +55,7 @@ parasitics, slack, electrical, routing, drc and lvs. ``signoff_r4`` is ``make si
 87104fd with an empty build folder, judged again at a98f08c with the committed hand-off views.
 ``signoff_r5`` is ``make signoff`` in a clean clone of the release commit 01662ce on ``signoff_r4``'s build
 folder, in which no stage ran again, and ``release_1_0`` is ``signoff run --release`` on the same layout.
+``eco1_r1`` and ``eco1_r2`` judged the ECO 1 layout before its commit; ``eco1_r1`` failed the frozen check
+on its configuration and the record check for want of a row. ``signoff_r6`` is ``make signoff`` of both
+levels in a clean clone of c936e5f, and ``release_1_1`` is ``signoff run --release`` on the ECO layout. Their
+figures are the ECO layout's; release 1.0's stay those of ``signoff_r5``.

@@ -10,45 +10,58 @@ twelve-entry stash. It is built in ASAP7 at 900 MHz and placed 64 times on the s
 **Release 1.0** is commit 01662ce, the signed-off block. `make signoff` in a clean clone of that commit gave
 SIGNOFF PASS with every own check and the four-state check passing (run `signoff_r5`), and
 `signoff run signoff/nadir_emt.toml --release` on the same layout gave SIGNOFF PASS (run `release_1_0`,
-`runs/012_release_1_0.rst`). Nothing is open in `signoff/pending`.
+`runs/012_release_1_0.rst`).
+
+**Release 1.1** is commit c936e5f: ECO 1 on the layout of release 1.0, in which a lookup flags odd parity in
+any of the eight words that it reads, so an upset that stops a way from matching is seen. The frozen RTL,
+testbench and stage scripts of 1.0 are unchanged; the RTL and testbench changes are patches in `eco/eco1/`,
+and the ECO adds eight tie cells and routes 25 nets without moving any cell of 1.0. `make signoff` in a clean
+clone of c936e5f built and judged both levels (run `signoff_r6`: SIGNOFF PASS at both configurations, with every own check and the four-state check passing on both layouts), and
+`signoff run signoff/nadir_emt_eco1.toml --release` gave SIGNOFF PASS (run `release_1_1`,
+`runs/013_eco1.rst`). Nothing is open in `signoff/pending`.
 
 ## Releases
 
 | Release | Commit | What it changed | Sign-off |
 |---|---|---|---|
 | 1.0 | 01662ce | The signed-off block | `make signoff` (`signoff_r5`) and `--release` (`release_1_0`): SIGNOFF PASS |
+| 1.1 | c936e5f | ECO 1: parity of every word a lookup reads sets `result_error` and counts in LOOKUP_ERRORS | `make signoff` (`signoff_r6`) and `--release` (`release_1_1`): SIGNOFF PASS |
 
 ## Targets and results
 
-Layout figures come from the layout of release 1.0. It was built by `make signoff` from a fresh clone of 87104fd
+Release 1.0 figures come from the layout of release 1.0, and release 1.1 figures from the ECO 1 layout in
+sign-off run `eco1_r2` (`signoff run --record` on that layout), repeated by `signoff_r6`. It was built by `make signoff` from a fresh clone of 87104fd
 with an empty build folder (run `signoff_r4`, `runs/011_fourth_layout.rst`), and no input of a layout stage has
 changed since. `signoff_r5`, `make signoff` in a clean clone of the release commit on that build folder, reran
 only the hand-off views' checks, the sign-off command and the own checks, and gave the same figures to the last
 digit. Bench figures come from the same runs.
 
-| Target | Limit | Measured (release 1.0) | Run |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 1.111 ns, WNS at least 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | signoff_r4 |
-| Setup at TT / FF (func) | at least 0 | +249.3 / +299.9 ps | signoff_r4 |
-| Hold, every mode, SS / TT / FF | at least 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | signoff_r4 |
-| Hold at the scan inputs, shift, SS / TT / FF | at least 0 | +59.0 / +44.9 / +37.5 ps | signoff_r4 |
-| Lookup latency | at most 7 cycles | 6 cycles | bench `lookup_line_rate` |
-| Insert throughput at 90% fill, lookups at line rate | at most 112 cycles an insert | 44 | bench `sustained` |
-| Lookups lost | 0 | 0 | bench `sustained` |
-| Outline | 53% utilization, aspect at most 1.25, die at most 31,503.1 um2 | 52.3% routed; die 160.272 x 196.560 um (31,503.1 um2), core 158.112 x 194.400 um, aspect 1.23 | signoff_r4 |
-| Keep-out | 24 x 24 um at the northeast corner | hard blockage on every layer, free in the LEF abstract | signoff_r4, own check `lef-abstract` |
-| Vt mix | SLVT at most 28% of cells | 0.1% | own check `vt-mix` |
-| Scan | 16 balanced chains | 16 chains of 250 to 251 flops, 3 lockup latches; shift simulated through every chain | own check `scan-shift` |
-| Static IR drop at 1.25 x peak | 3% per rail | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV); maps in `runs/ir_map_*.png` | signoff_r4, own check `ir-map` |
-| Power at the sustained run | estimate | 37.1 mW, of which macros 27.8 mW | signoff_r4 |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | signoff_r4 |
-| DRC, LVS, router | clean | 0 markers, pass, 0 violations | signoff_r4 |
-| Data slew, capacitance, fanout | Liberty's limits | no violation | signoff_r4 |
-| Clock pin slew at TT | 60 ps | 41.4 ps | signoff_r4 |
-| Buffer at every port | all switching ports | every port | signoff_r4 |
-| Macro clock lead at FF | banks at least 45 ps, queue at least 20 ps | banks 70.0 ps and more, queue 32.9 ps (write clock) and 41.2 ps (read clock) | own check `clock-trees` |
-| MBIST on the final netlist | passes | gate-level `mbist` run passes, with a stuck bit planted in each of the nine macros in turn (banks 0 to 7, then the queue) and reported by the controller | signoff_r4 |
-| Cell count | at most 52,000 | 23,597 logic cells at STASH_DEPTH 12 | signoff_r4 |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C with OCV | 1.111 ns, WNS at least 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | signoff_r4; eco1_r2 |
+| Setup at TT / FF (func) | at least 0 | +249.3 / +299.9 ps | +249.1 / +299.9 ps | signoff_r4; eco1_r2 |
+| Hold, every mode, SS / TT / FF | at least 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | signoff_r4; eco1_r2 |
+| Hold at the scan inputs, shift, SS / TT / FF | at least 0 | +59.0 / +44.9 / +37.5 ps | unchanged: the ECO touches no scan-input net | signoff_r4; eco1_r2 |
+| Lookup latency | at most 7 cycles | 6 cycles | 6 cycles | bench `lookup_line_rate` |
+| Insert throughput at 90% fill, lookups at line rate | at most 112 cycles an insert | 44 | 44 | bench `sustained` |
+| Lookups lost | 0 | 0 | 0 | bench `sustained` |
+| Outline | 53% utilization, aspect at most 1.25, die at most 31,503.1 um2 | 52.3% routed; die 160.272 x 196.560 um (31,503.1 um2), core 158.112 x 194.400 um, aspect 1.23 | as 1.0, 52.3% routed; frozen check: 0 changes to ports, pins, pin order, outline, clock tree, placement | signoff_r4; eco1_r2 |
+| Keep-out | 24 x 24 um at the northeast corner | hard blockage on every layer, free in the LEF abstract | as 1.0; abstract equal to 1.0's | signoff_r4; eco1_r2, own check `lef-abstract` |
+| Vt mix | SLVT at most 28% of cells | 0.1% | 0.1% | own check `vt-mix` |
+| Scan | 16 balanced chains | 16 chains of 250 to 251 flops, 3 lockup latches; shift simulated through every chain | as 1.0, shift simulated through every chain | own check `scan-shift` |
+| Static IR drop at 1.25 x peak | 3% per rail | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV); maps in `runs/ir_map_*.png` | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV) | signoff_r4; eco1_r2, own check `ir-map` |
+| Power at the sustained run | estimate | 37.1 mW, of which macros 27.8 mW | 37.1 mW, of which macros 27.8 mW | signoff_r4; eco1_r2 |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | signals on M2 to M7 | signoff_r4; eco1_r2 |
+| DRC, LVS, router | clean | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | signoff_r4; eco1_r2 |
+| Data slew, capacitance, fanout | Liberty's limits | no violation | no violation | signoff_r4; eco1_r2 |
+| Clock pin slew at TT | 60 ps | 41.4 ps | 41.4 ps | signoff_r4; eco1_r2 |
+| Buffer at every port | all switching ports | every port | every port | signoff_r4; eco1_r2 |
+| Macro clock lead at FF | banks at least 45 ps, queue at least 20 ps | banks 70.0 ps and more, queue 32.9 ps (write clock) and 41.2 ps (read clock) | as 1.0 (clock tree frozen), own check passes | own check `clock-trees` |
+| MBIST on the final netlist | passes | gate-level `mbist` run passes, with a stuck bit planted in each of the nine macros in turn (banks 0 to 7, then the queue) and reported by the controller | gate-level `mbist` run passes, with the same nine planted faults | signoff_r4; eco1_r2 |
+| Cell count | at most 52,000 | 23,597 logic cells at STASH_DEPTH 12 | 23,785 logic cells in the synthesis of the patched RTL; layout: release 1.0's cells and 8 tie cells | signoff_r4; eco1_r2 |
+| Parity of every word a lookup reads (1.1) | specified rule | n/a | every case passes; the cases in which the rules differ fail on 1.0's RTL | bench `delete_modify`, `lookup_line_rate`, `insert_paths`, `mbist` |
+| ECO size (1.1) | no release cell moved or removed | n/a | 8 cells added, 0 removed, 0 resized, 0 moved; 25 nets routed | eco1_r2, check `frozen` |
+| ECO routing time (1.1) | minutes | n/a | 125 s of detailed routing, 379 s for the ECO layout | `make eco1` |
 
 ## Tools
 
@@ -61,13 +74,15 @@ Python 3 and, for `make model`, rumur from Debian and Verilator. The ASAP7 platf
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check. `.ci/run` calls it. |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of ECO 1, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check. `.ci/run` calls it. |
 | `make bench` | The twelve testbench runs in Verilator |
 | `make model` | The Murphi models of the move sequence and the move step search on the RTL (rumur and Verilator, outside CI) |
 | `make synth`, `make place`, `make route`, `make finish` | The flow stage by stage, each saving a database under `build/nadir_emt/` |
 | `make eco` | The ECO round on the finished layout: delay cells where hold in either mode is under 10 ps, a reroute of their nets and their neighbours' alone, then a swap of LVT cells to SLVT on setup paths and slow nets (`runs/008_eco_reroute.rst`); sign-off judges its layout |
 | `make congestion` | The global-route congestion map of the clock-tree database |
-| `make signoff` | The whole flow and the hand-off views, the sign-off command, the own checks (Vt mix, clock trees, scan shift, IR map, LEF abstract, timing models against sign-off) and the four-state check on the final netlist, then `make handoff-ir` |
+| `make signoff` | Every release level: `make signoff-release` (the whole flow and the hand-off views, the sign-off command, the own checks (Vt mix, clock trees, scan shift, IR map, LEF abstract, timing models against sign-off), `make handoff-ir` and the four-state check on the final netlist), then `make signoff-eco1`, the same on the ECO 1 layout |
+| `make eco1` | ECO 1 on the layout of release 1.0: patches the RTL and testbench into `build/eco1/src`, edits the netlist and places its cells without moving any other, routes the changed nets alone, then the release's extraction, Vt swap and streaming (`runs/013_eco1.rst`) |
+| `make eco1-handoff` | The hand-off views of the ECO 1 layout under `build/eco1/handoff/`, committed under `views/eco1/` |
 | `make power-sources` | Writes the bump feed points that sign-off reads, after the die or bump plan moved |
 | `make handoff` | The hand-off views under `build/handoff/`: GDS, LEF abstract with the keep-out free, Liberty at the slow and fast corners, netlist without physical-only cells, SPEF, one stand-alone SDC per mode, pin table, clock insertion delays and scan chain order. The abstract, the Liberty views and the pin table are committed under `views/`, and sign-off compares them with the ones just built |
 | `make handoff-ir` | Copies the IR map at 1.25 times peak into `build/handoff/ir/` after a sign-off run |
@@ -88,7 +103,8 @@ folder.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configuration, the locked limits, the bump feed points and the list of open items |
 | `doc/` | Specification, interface, design review, integration notes |
-| `views/` | The committed hand-off views (generated by `make handoff`) |
+| `views/` | The committed hand-off views of release 1.0 (generated by `make handoff`) and, under `views/eco1/`, of release 1.1 (`make eco1-handoff`) |
+| `eco/` | ECO 1: the RTL and testbench patches, the netlist edit and the route of the changed nets, and its make rules |
 | `runs/` | Table of runs, a record of each run that decided something, pictures and report excerpts |
 
 ## Status
@@ -107,7 +123,19 @@ bars (`release_1_0`).
 machine during routing: synthesis 20 s, floorplan 10 s, power grid 42 s, placement 201 s, clock tree 183 s
 and 39 s, routing 3,553 s, finishing 72 s, the ECO round 2,429 s (2,225 s of it adding 22 delay cells and
 rerouting), then the hand-off views, the sign-off command (about 12 minutes) and the checks. The run after the
-views were committed took 854 s, and `signoff_r5`, in which no stage ran again, 1,309 s.
+views were committed took 854 s, `signoff_r5`, in which no stage ran again, 1,309 s, and `signoff_r6`, which
+judged both levels with no stage run again, 1,807 s.
+
+Closed in release 1.1: the parity rule in the interface and specification, its review (findings E1-1 to
+E1-6 in `doc/design_review.rst`), the reference model, the RTL and testbench patches (every earlier run
+passes, mutants 29 of 30 and 19 of 20 caught on the patched RTL, coverage 99.8% of lines and 98.9% of
+branches), the ECO on the release layout by script, a route of the changed nets alone, the ECO's sign-off
+configuration with its frozen table and size goals, its hand-off views, and its release bars (`release_1_1`).
+
+Open after release 1.1: the engine does not check parity (E1-1 to E1-3). A way whose valid bit an upset
+cleared is free to the next insert into its bucket, a search can move a word with a corrupted key into the
+other table, and an odd word stays until it is written over or the table is cleared. The counts made before
+that stay in LOOKUP_ERRORS, and the interface states the behaviour.
 
 Nothing is open in `signoff/pending`.
 
@@ -116,8 +144,10 @@ core reset shorter than the specified minimum, and the clear's start condition, 
 the MBIST hold keeps the command port closed). The sustained run turns stash retries off, so the power
 workload has no retries in it. The flow's wire estimate before routing reads about twice the extracted
 capacitance on long signal wires, so every hold repair before routing carries margin for it (the scan inputs
-55 ps) instead of a calibrated estimate. The ECO round's detailed route walks the whole die in every pass: 22
-delay cells took 41 minutes of routing. The timing models' input margins carry the constraints' derates from release 1.0 on, but the views
+55 ps) instead of a calibrated estimate. The release 1.0 ECO round's detailed route walks the whole die in every pass: 22
+delay cells took 41 minutes of routing. ECO 1's route holds every untouched net instead and took 125 s, but
+its pin access still covers the whole die, and held metal is not checked against held metal during the ECO
+route (sign-off's routing and DRC checks judge the whole layout). The timing models' input margins carry the constraints' derates from release 1.0 on, but the views
 still read input hold up to 35.5 ps better than sign-off's port slack (key and command inputs), because the
 constraints' clock driver and its edge are not in them and the own check `liberty-ports` counts from the mean
 arrival of the reference register; `doc/integration.rst` gives the parts of each difference and the margin
