@@ -103,7 +103,7 @@ signoff:
 # and compares the committed hand-off views with the ones just written.
 # The four-state check reads the final netlist and cell models that the scan
 # shift check writes.
-signoff-release: eco check-power-sources handoff
+signoff-release: eco check-power-sources $(HANDOFF_STAMP)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

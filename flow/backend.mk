@@ -14,7 +14,7 @@ cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
 finish: $(FINAL_ODB)
 eco: $(ECO_ODB)
-handoff: $(HANDOFF_STAMP)
+handoff: $(HANDOFF_STAMP) eco1-handoff
 
 # Clock tree
 $(PNR_DIR)/cts.key: $(PLACED_ODB) FORCE

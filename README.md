@@ -84,7 +84,7 @@ Python 3 and, for `make model`, rumur from Debian and Verilator. The ASAP7 platf
 | `make eco1` | ECO 1 on the layout of release 1.0: patches the RTL and testbench into `build/eco1/src`, edits the netlist and places its cells without moving any other, routes the changed nets alone, then the release's extraction, Vt swap and streaming (`runs/013_eco1.rst`) |
 | `make eco1-handoff` | The hand-off views of the ECO 1 layout under `build/eco1/handoff/`, committed under `views/eco1/` |
 | `make power-sources` | Writes the bump feed points that sign-off reads, after the die or bump plan moved |
-| `make handoff` | The hand-off views under `build/handoff/`: GDS, LEF abstract with the keep-out free, Liberty at the slow and fast corners, netlist without physical-only cells, SPEF, one stand-alone SDC per mode, pin table, clock insertion delays and scan chain order. The abstract, the Liberty views and the pin table are committed under `views/`, and sign-off compares them with the ones just built |
+| `make handoff` | The hand-off views of both releases, under `build/handoff/` and `build/eco1/handoff/`: GDS, LEF abstract with the keep-out free, Liberty at the slow and fast corners, netlist without physical-only cells, SPEF, one stand-alone SDC per mode, pin table, clock insertion delays and scan chain order. The abstract, the Liberty views and the pin table are committed under `views/` and `views/eco1/`, and sign-off compares them with the ones just built |
 | `make handoff-ir` | Copies the IR map at 1.25 times peak into `build/handoff/ir/` after a sign-off run |
 | `make paths` | Writes the worst setup path of each mode at SS and the worst hold path at FF of a sign-off run to `runs/paths.txt` |
 
