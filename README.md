@@ -18,7 +18,8 @@ testbench and stage scripts of 1.0 are unchanged; the RTL and testbench changes 
 and the ECO adds eight tie cells and routes 25 nets without moving any cell of 1.0. `make signoff` in a clean
 clone of c936e5f built and judged both levels (run `signoff_r6`: SIGNOFF PASS at both configurations, with every own check and the four-state check passing on both layouts), and
 `signoff run signoff/nadir_emt_eco1.toml --release` gave SIGNOFF PASS (run `release_1_1`,
-`runs/013_eco1.rst`). Nothing is open in `signoff/pending`.
+`runs/013_eco1.rst`). Nothing is open in `signoff/pending`. The engine's own handling of a word with odd parity
+is unchanged from 1.0 and stays open (see Status).
 
 ## Releases
 
@@ -29,12 +30,12 @@ clone of c936e5f built and judged both levels (run `signoff_r6`: SIGNOFF PASS at
 
 ## Targets and results
 
-Release 1.0 figures come from the layout of release 1.0, and release 1.1 figures from the ECO 1 layout in
-sign-off run `eco1_r2` (`signoff run --record` on that layout), repeated by `signoff_r6`. It was built by `make signoff` from a fresh clone of 87104fd
-with an empty build folder (run `signoff_r4`, `runs/011_fourth_layout.rst`), and no input of a layout stage has
-changed since. `signoff_r5`, `make signoff` in a clean clone of the release commit on that build folder, reran
-only the hand-off views' checks, the sign-off command and the own checks, and gave the same figures to the last
-digit. Bench figures come from the same runs.
+Release 1.0 figures come from its layout, built by `make signoff` from a fresh clone of 87104fd with an empty
+build folder (run `signoff_r4`, `runs/011_fourth_layout.rst`). No input of a layout stage has changed since, and
+`signoff_r5`, `make signoff` in a clean clone of the release commit on that build folder, ran only the sign-off
+command and the checks and gave the same figures to the last digit. Release 1.1 figures come from the ECO 1
+layout in sign-off run `eco1_r2` (`signoff run --record` on that layout), which `signoff_r6` repeated within
+the record check's 2%. Bench figures come from the same runs.
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | Run |
 |---|---|---|---|---|
