@@ -15,6 +15,15 @@ PNR_DIR := build/$(DESIGN)
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export NETLIST PNR_DIR THREADS
 
+# Stage settings of a derived level
+# The 1 GHz grade runs this Makefile in a folder of its own and names its
+# settings file here. The file joins every stage's content key; for the
+# release levels it is empty and their keys are as before.
+STAGE_SETTINGS ?=
+ifneq ($(STAGE_SETTINGS),)
+include $(STAGE_SETTINGS)
+endif
+
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -34,7 +43,7 @@ endef
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.key: FORCE
-	$(call write_key,$@,design.json $(RTL_FILES) flow/synth.tcl flow/platform.tcl)
+	$(call write_key,$@,design.json $(RTL_FILES) flow/synth.tcl flow/platform.tcl $(STAGE_SETTINGS))
 
 $(NETLIST): $(SYNTH_DIR)/synth.key
 	@echo "synth: yosys on $(words $(RTL_FILES)) RTL files"
@@ -58,12 +67,18 @@ model:
 	$(MAKE) -f model/murphi/model.mk model
 
 # Continuous integration
-ci: eco1-src
+# The grade has release 1.1's RTL, so its bench runs at its own clock and
+# its coverage and mutants are release 1.1's.
+ci: eco1-src grade1g-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/nadir_emt_eco1.ci
+	signoff run $(G1_CONFIG) --only lock,design,bench --out build/signoff/nadir_emt_1ghz.ci
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 	$(CHECK_FLOORPLAN)
+	$(MAKE) grade1g-place
+	signoff run $(G1_CONFIG) --early $(G1_PNR)/3_place.odb --out build/signoff/nadir_emt_1ghz.early
+	$(PYTHON) tests/check_floorplan.py $(G1_PNR)/3_place.odb
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
@@ -124,3 +139,6 @@ FORCE:
 
 # ECO 1 on release 1.0
 include eco/eco1/eco1.mk
+
+# The 1 GHz grade
+include grade1g/grade1g.mk

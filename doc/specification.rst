@@ -461,6 +461,41 @@ clock) and 52.0 ps (read clock), their worst hold slack at the fast corner was +
 Hold at these pins falls about one for one with the lead, so a 20 ps lead still leaves about 20 ps of
 hold slack without buffers.
 
+Spare cells
+~~~~~~~~~~~
+
+The 1 GHz grade is placed 64 times, so a late fix to it should need only metal. It carries spare gates
+(``grade1g/spares.tcl``), which the placement stage puts down after the timing-driven global placement and
+after the scan chains are stitched, so that no spare joins a chain. Release 1.x has none.
+
+A group of 13 cells stands at each point of a 20 um square grid over the core, half a pitch in from the
+core's edge. A point on a macro or the keep-out, or within 2 um of one, holds no group. Legalization puts a
+group's cells in the rows around its point.
+
+======================== ====== ===================================================================
+Cell (LVT)               Count  Use in a metal fix
+======================== ====== ===================================================================
+``INVx2``                2      Inversion, and a polarity fix on an existing net
+``BUFx4``                1      Repeater on a long new net, or a slew fix
+``NAND2x1``, ``NOR2x1``  2 + 2  Gating, with the inverters any two-input function
+``AOI22x1``, ``OAI22x1`` 1 + 1  A two-way select or an AND-OR term in one gate
+``XOR2x1``               1      Parity and compare bits, the block's commonest wide function
+``HB1xp67``              2      Hold delay, the cell the ECO round adds for hold
+``TIELOx1``              1      Ties every input of the group low
+======================== ====== ===================================================================
+
+On the depth-12 outline 42 points are free, which gives 504 spare gates and 42 tie cells, 48.4 um\ :sup:`2`
+or 1.2% of the standard-cell area. At a 20 um pitch any cell of the core lies within about 14 um of a
+group, a few gate delays of wire at the slow corner. The groups are evenly spread, so some stand in the
+channels and along the east edge, where little logic is today but a fix may land.
+
+Each group's inputs are tied low by its own tie cell and its outputs are left open, so no spare switches
+and none loads a functional net. The gates, the tie cells and the tie nets are dont_touch, so that repair
+and the tie fanout repair leave them as placed. The mix has no flip-flop: a spare register needs its clock
+pin on a leaf of the tree, which moves that leaf's skew, and a register with its clock tied would stand
+unclocked in every mode. Spares are LVT, since a change of Vt is not a metal fix. They count in the cell
+and Vt figures.
+
 Power grid and supply
 ---------------------
 

@@ -85,6 +85,11 @@ set wanted_height [expr {max(sqrt($core_area), 2 * $bank_height + $band_target)}
 set highest [expr {floor(sqrt($core_area * 1.25) / $y_grid) * $y_grid}]
 set core_height [expr {min(ceil($wanted_height / $y_grid) * $y_grid, $highest)}]
 set core_width [expr {ceil($core_area / $core_height / $x_grid) * $x_grid}]
+# A grade that replaces the block in place keeps the release's core, given
+# in CORE_SIZE_UM as width and height, whatever its own netlist's area.
+if {[info exists ::env(CORE_SIZE_UM)]} {
+  lassign $::env(CORE_SIZE_UM) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_left $margin

@@ -44,6 +44,13 @@ foreach bterm [$block getBTerms] {
 # Place with timing
 global_placement -timing_driven -skip_initial_place -density 0.60
 
+# Cells that a derived level adds once the logic is placed: the 1 GHz grade
+# places its spare cells here, outside the scan chains (PLACE_HOOK names
+# the script)
+if {[info exists ::env(PLACE_HOOK)]} {
+  source $::env(PLACE_HOOK)
+}
+
 # Repair slew, capacitance and fanout
 # Legalization moves cells after this repair, so it keeps a 10% margin on
 # the slew and capacitance limits.

@@ -40,7 +40,11 @@ dfflibmap -liberty $seq_lib {*}$dont_use_args -dont_use SDF*
 opt
 
 # Map logic to LVT cells for the core clock period
+# A faster grade of the block gives its own period in SYNTH_PERIOD_PS.
 set clock_period_ps 1111
+if {[info exists ::env(SYNTH_PERIOD_PS)]} {
+  set clock_period_ps $::env(SYNTH_PERIOD_PS)
+}
 set constraints $out_dir/abc.constr
 # Load each output with four buffer inputs, as the kit's own flow does
 set channel [open $constraints w]

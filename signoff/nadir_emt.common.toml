@@ -1,17 +1,6 @@
-# Nadir-EMT sign-off settings of every release
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+# Nadir-EMT sign-off settings of every release and grade
+# The modes and their constraints are in nadir_emt.modes.toml for release
+# 1.x and in nadir_emt_1ghz.toml for the 1 GHz grade.
 
 # Shift budgets on the scan clock, for the scan ports and the idle data ports
 [[timing.port]]

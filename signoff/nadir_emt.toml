@@ -3,6 +3,7 @@
 include = [
   "signoff/nadir_emt.limits.toml",
   "signoff/nadir_emt.power.toml",
+  "signoff/nadir_emt.modes.toml",
   "signoff/nadir_emt.common.toml",
 ]
 design = "design.json"

@@ -1,0 +1,77 @@
+# The 1 GHz grade: release 1.1's block at a 1.000 ns core clock
+
+G1_DIR := build/grade1g
+G1_ROOT := $(G1_DIR)/root
+G1_DESIGN := $(G1_DIR)/design.json
+G1_CONSTRAINTS := $(G1_DIR)/constraints
+G1_MODES := func shift mbist
+G1_SDC := $(addprefix $(G1_CONSTRAINTS)/,$(addsuffix .sdc,$(G1_MODES)))
+G1_SETTINGS := grade1g/settings.mk
+G1_PNR := $(G1_DIR)/nadir_emt
+G1_THREADS := 8
+G1_CONFIG := signoff/nadir_emt_1ghz.toml
+
+.PHONY: grade1g-src grade1g-root grade1g-synth grade1g-place grade1g-cts grade1g-route grade1g grade1g-handoff
+
+# Design description and constraints
+# Both are written from release 1.1's: the RTL and testbench are its patched
+# copy, and only the core clock changes. A file is rewritten only when its
+# content changes, so that no stage runs again for a new date.
+define write_if_changed
+	@$(1) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): written"; fi
+endef
+
+grade1g-src: $(G1_DESIGN) $(G1_SDC)
+
+$(G1_DESIGN): $(ECO1_DESIGN) grade1g/derive_design.py FORCE
+	@mkdir -p $(G1_DIR)
+	$(call write_if_changed,$(PYTHON) grade1g/derive_design.py $(ECO1_DESIGN))
+
+$(G1_CONSTRAINTS)/%.sdc: constraints/%.sdc grade1g/derive_sdc.py FORCE
+	@mkdir -p $(G1_CONSTRAINTS)
+	$(call write_if_changed,$(PYTHON) grade1g/derive_sdc.py $<)
+
+# Folder in which the grade runs the flow
+# It holds the project's files by link, with the grade's design
+# description and constraints in place of the release's and build/ leading
+# to the grade's own folders, so that every stage script and rule of the
+# release serves the grade unchanged. The RTL paths of the description
+# lead through build/eco1 to release 1.1's patched copy.
+grade1g-root: $(G1_ROOT)/root.done
+
+$(G1_ROOT)/root.done: grade1g/grade1g.mk
+	@rm -rf $(G1_ROOT)
+	@mkdir -p $(G1_ROOT)/build
+	@for item in Makefile flow tests eco sim tb rtl model signoff grade1g views doc; do \
+	  ln -s $(CURDIR)/$$item $(G1_ROOT)/$$item; \
+	done
+	@ln -s $(CURDIR)/$(G1_DESIGN) $(G1_ROOT)/design.json
+	@ln -s $(CURDIR)/$(G1_CONSTRAINTS) $(G1_ROOT)/constraints
+	@mkdir -p $(G1_DIR)/synth $(G1_PNR) $(G1_DIR)/handoff $(G1_DIR)/checks
+	@ln -s $(CURDIR)/$(G1_DIR)/synth $(G1_ROOT)/build/synth
+	@ln -s $(CURDIR)/$(G1_PNR) $(G1_ROOT)/build/nadir_emt
+	@ln -s $(CURDIR)/$(G1_DIR)/handoff $(G1_ROOT)/build/handoff
+	@ln -s $(CURDIR)/$(G1_DIR)/checks $(G1_ROOT)/build/checks
+	@ln -s $(CURDIR)/build/eco1 $(G1_ROOT)/build/eco1
+	@touch $@
+
+# Stages in the grade's folder
+# THREADS is pinned, since the placer and router repeat their results only
+# at a fixed thread count.
+G1_MAKE = $(MAKE) --no-print-directory -C $(G1_ROOT) THREADS=$(G1_THREADS) STAGE_SETTINGS=$(G1_SETTINGS)
+
+grade1g-synth: eco1-src grade1g-src grade1g-root
+	$(G1_MAKE) synth
+
+grade1g-place: eco1-src grade1g-src grade1g-root
+	$(G1_MAKE) place
+
+grade1g-cts: eco1-src grade1g-src grade1g-root
+	$(G1_MAKE) cts
+
+grade1g-route: eco1-src grade1g-src grade1g-root
+	$(G1_MAKE) route
+
+grade1g: eco1-src grade1g-src grade1g-root
+	$(G1_MAKE) eco
