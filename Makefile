@@ -104,13 +104,15 @@ include tests/checks/checks.mk
 
 # Sign-off
 # Every release level that is handed over is built and judged: release 1.0
-# (the layout of the flow's stages and its ECO round) and release 1.1 (ECO
-# 1 on that layout). Each level's command and own checks all run, and the
-# target fails where any fails.
+# (the layout of the flow's stages and its ECO round), release 1.1 (ECO 1
+# on that layout) and the 1 GHz grade (its own layout of release 1.1's RTL,
+# grade1g/grade1g.mk). Each level's command and own checks all run, and
+# the target fails where any fails.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-grade1g || status=1; \
 	exit $$status
 
 # Release 1.0

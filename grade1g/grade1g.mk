@@ -75,3 +75,29 @@ grade1g-route: eco1-src grade1g-src grade1g-root
 
 grade1g: eco1-src grade1g-src grade1g-root
 	$(G1_MAKE) eco
+
+# Hand-off views of the grade, written in its folder by the release's rule
+G1_HANDOFF := $(G1_DIR)/handoff
+
+grade1g-handoff: grade1g
+	$(G1_MAKE) build/handoff/views.done
+
+# Sign-off of the grade
+# The same command, own checks, IR hand-off and four-state check as the
+# release levels', each on the grade's layout and folders. The own checks
+# run in the grade's folder, where constraints/ holds its SDC. The frozen
+# check compares the outline and pins with release 1.1's layout.
+G1_SIGNOFF_OUT := build/signoff/nadir_emt_1ghz
+G1_CHECKS := $(G1_DIR)/checks
+
+.PHONY: signoff-grade1g
+signoff-grade1g: eco1 grade1g grade1g-handoff
+	@status=0; \
+	$(G1_MAKE) check-power-sources || status=1; \
+	signoff run $(G1_CONFIG) -j $(THREADS) --out $(G1_SIGNOFF_OUT) || status=1; \
+	$(G1_MAKE) own-checks SIGNOFF_OUT=$(CURDIR)/$(G1_SIGNOFF_OUT) || status=1; \
+	$(G1_MAKE) handoff-ir SIGNOFF_OUT=$(CURDIR)/$(G1_SIGNOFF_OUT) || status=1; \
+	XCHECK_BUILD=$(CURDIR)/$(G1_DIR)/xcheck tests/xcheck/run_xcheck.sh sim/sram_fault_pkg.sv sim/ICGx1_ASAP7_75t_L.sv \
+	  sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv $(G1_CHECKS)/scan_shift/cells.v \
+	  $(G1_CHECKS)/scan_shift/netlist.v || status=1; \
+	exit $$status
