@@ -17,8 +17,8 @@ export NETLIST PNR_DIR THREADS
 
 # Stage settings of a derived level
 # The 1 GHz grade runs this Makefile in a folder of its own and names its
-# settings file here. The file joins every stage's content key; for the
-# release levels it is empty and their keys are as before.
+# settings file here. Each stage's key holds the settings that the stage
+# reads; the release levels set none, and their keys are as before.
 STAGE_SETTINGS ?=
 ifneq ($(STAGE_SETTINGS),)
 include $(STAGE_SETTINGS)
@@ -33,9 +33,12 @@ all: place
 # Content keys
 # A stage depends on a key file that holds the sha256 of its inputs. The key
 # is rewritten only when a sum changes, so a touched file reruns nothing.
+# The third argument names the settings of a derived level that the stage
+# reads; each one that is set adds a line NAME=value to the key.
 define write_key
 	@mkdir -p $(dir $(1))
 	@sha256sum $(2) > $(1).new
+	@$(foreach name,$(3),$(if $($(name)),printf '%s\n' '$(name)=$($(name))' >> $(1).new;)) true
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
@@ -43,7 +46,7 @@ endef
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.key: FORCE
-	$(call write_key,$@,design.json $(RTL_FILES) flow/synth.tcl flow/platform.tcl $(STAGE_SETTINGS))
+	$(call write_key,$@,design.json $(RTL_FILES) flow/synth.tcl flow/platform.tcl,SYNTH_PERIOD_PS)
 
 $(NETLIST): $(SYNTH_DIR)/synth.key
 	@echo "synth: yosys on $(words $(RTL_FILES)) RTL files"
@@ -107,13 +110,20 @@ include tests/checks/checks.mk
 # (the layout of the flow's stages and its ECO round), release 1.1 (ECO 1
 # on that layout) and the 1 GHz grade (its own layout of release 1.1's RTL,
 # grade1g/grade1g.mk). Each level's command and own checks all run, and
-# the target fails where any fails.
+# the target fails where any fails. The layout of release 1.0 and the
+# grade's layout and views do not depend on each other, so they are built
+# side by side, each at its own pinned thread count. Release 1.0 and the
+# grade are then judged side by side, while ECO 1's layout, which the
+# grade's frozen check reads, is built; ECO 1 is judged last.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-release signoff-grade1g || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-grade1g || status=1; \
 	exit $$status
+
+.PHONY: signoff-layouts
+signoff-layouts: eco grade1g-handoff
 
 # Release 1.0
 # The command judges the ECO round's layout, which the own checks read too,

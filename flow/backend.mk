@@ -14,11 +14,11 @@ cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
 finish: $(FINAL_ODB)
 eco: $(ECO_ODB)
-handoff: $(HANDOFF_STAMP) eco1-handoff
+handoff: $(HANDOFF_STAMP) eco1-handoff grade1g-handoff
 
 # Clock tree
 $(PNR_DIR)/cts.key: $(PLACED_ODB) FORCE
-	$(call write_key,$@,$(PLACED_ODB) flow/cts.tcl flow/cts_shift.tcl flow/clock_report.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc $(STAGE_SETTINGS))
+	$(call write_key,$@,$(PLACED_ODB) flow/cts.tcl flow/cts_shift.tcl flow/clock_report.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(CTS_ODB): $(PNR_DIR)/cts.key
 	$(call run_openroad,cts,4_1_cts)
@@ -26,14 +26,14 @@ $(CTS_ODB): $(PNR_DIR)/cts.key
 
 # Routing
 $(PNR_DIR)/route.key: $(CTS_ODB) FORCE
-	$(call write_key,$@,$(CTS_ODB) flow/route.tcl flow/clock_report.tcl flow/platform.tcl constraints/func.sdc $(STAGE_SETTINGS))
+	$(call write_key,$@,$(CTS_ODB) flow/route.tcl flow/clock_report.tcl flow/platform.tcl constraints/func.sdc)
 
 $(ROUTED_ODB): $(PNR_DIR)/route.key
 	$(call run_openroad,route,5_route)
 
 # Filler, views and GDS
 $(PNR_DIR)/finish.key: $(ROUTED_ODB) FORCE
-	$(call write_key,$@,$(ROUTED_ODB) flow/finish.tcl flow/stream_gds.py flow/platform.tcl $(STAGE_SETTINGS))
+	$(call write_key,$@,$(ROUTED_ODB) flow/finish.tcl flow/stream_gds.py flow/platform.tcl)
 
 $(FINAL_ODB): $(PNR_DIR)/finish.key
 	$(call run_openroad,finish,6_final)
@@ -58,7 +58,7 @@ define run_eco
 endef
 
 $(PNR_DIR)/eco.key: $(FINAL_ODB) FORCE
-	$(call write_key,$@,$(FINAL_ODB) flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_modes.tcl flow/eco_reroute.tcl flow/eco.tcl flow/clock_report.tcl flow/stream_gds.py flow/platform.tcl constraints/func.sdc constraints/shift.sdc $(STAGE_SETTINGS))
+	$(call write_key,$@,$(FINAL_ODB) flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_modes.tcl flow/eco_reroute.tcl flow/eco.tcl flow/clock_report.tcl flow/stream_gds.py flow/platform.tcl constraints/func.sdc constraints/shift.sdc,ECO_HOLD_MARGIN)
 
 $(ECO_ODB): $(PNR_DIR)/eco.key
 	$(call run_eco,eco_extract,7_0_eco_extract,6_final)
@@ -82,7 +82,7 @@ export HANDOFF_STAGE
 HANDOFF_TIMING := func:slow func:typical func:fast shift:slow shift:fast
 HANDOFF_INPUTS := $(ECO_ODB) $(PNR_DIR)/$(HANDOFF_STAGE).gds $(PNR_DIR)/scan_chains.tsv \
   flow/handoff.tcl flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/handoff_liberty.tcl flow/platform.tcl \
-  constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc $(STAGE_SETTINGS)
+  constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
 $(HANDOFF_DIR)/handoff.key: $(ECO_ODB) FORCE
 	$(call write_key,$@,$(HANDOFF_INPUTS))

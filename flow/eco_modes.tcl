@@ -6,6 +6,11 @@
 # inputs within 0.3 ps of sign-off, and sign-off's typical corner lies
 # between them.
 set hold_margin 10.0
+# A grade whose routed layout reads its hold with a margin of its own names
+# it in ECO_HOLD_MARGIN, in ps.
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Read one mode's constraints on the extracted layout
 # In shift mode the case on scan_en moves from the port to the SE pins, so

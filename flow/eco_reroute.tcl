@@ -46,7 +46,7 @@ if {[dict size $endpoints] == 0} {
   puts "ECO reroute: no endpoint under the hold margin, no cell added and routing skipped"
   write_db $out_dir/7_1_eco_route.odb
   puts "ECO reroute: wrote $out_dir/7_1_eco_route.odb"
-  return
+  exit 0
 }
 
 # Estimate the wires for the choice of cells

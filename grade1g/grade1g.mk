@@ -101,3 +101,8 @@ signoff-grade1g: eco1 grade1g grade1g-handoff
 	  sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv $(G1_CHECKS)/scan_shift/cells.v \
 	  $(G1_CHECKS)/scan_shift/netlist.v || status=1; \
 	exit $$status
+
+# Worst paths of the grade's sign-off run for the run record
+.PHONY: grade1g-paths
+grade1g-paths:
+	$(PYTHON) flow/worst_paths.py --signoff $(G1_SIGNOFF_OUT) --run $(RUN) --out runs/paths_1ghz.txt

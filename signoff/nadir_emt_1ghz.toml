@@ -38,3 +38,16 @@ sdc = ["build/grade1g/constraints/mbist.sdc"]
 [frozen]
 start = "build/eco1/nadir_emt/7_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# Hand-off views of the grade, written by make grade1g-handoff
+[[rebuilt]]
+committed = "views/grade1g/nadir_emt.lef"
+built = "build/grade1g/handoff/nadir_emt.lef"
+
+[[rebuilt]]
+committed = "views/grade1g/nadir_emt_*.lib"
+built = "build/grade1g/handoff/nadir_emt_*.lib"
+
+[[rebuilt]]
+committed = "views/grade1g/nadir_emt_pins.txt"
+built = "build/grade1g/handoff/nadir_emt_pins.txt"
