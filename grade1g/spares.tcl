@@ -27,6 +27,24 @@ set spare_tie TIELOx1_ASAP7_75t_L
 
 set spare_block [ord::get_db_block]
 set spare_db [ord::get_db]
+set spare_supplies [dict create POWER [$spare_block findNet VDD] GROUND [$spare_block findNet VSS]]
+dict for {type net} $spare_supplies {
+  if {$net eq "NULL"} {
+    error "spares: no $type net"
+  }
+}
+
+# Connect a spare's supply pins before the dont_touch flag is set. On the
+# grade's first layout global_connect, run after the flag, left every
+# spare's supply pins open, and sign-off's grid check failed on them.
+proc spare_supply {inst supplies} {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {[dict exists $supplies $type]} {
+      $iterm connect [dict get $supplies $type]
+    }
+  }
+}
 set spare_dbu [$spare_block getDbUnitsPerMicron]
 set spare_core [$spare_block getCoreArea]
 
@@ -81,6 +99,7 @@ foreach point $spare_points {
   $tie setPlacementStatus PLACED
   set net [odb::dbNet_create $spare_block spare_${group}_low]
   [$tie findITerm L] connect $net
+  spare_supply $tie $spare_supplies
   $tie setDoNotTouch 1
   set offset 0
   set names {}
@@ -100,6 +119,7 @@ foreach point $spare_points {
           $iterm connect $net
         }
       }
+      spare_supply $inst $spare_supplies
       $inst setDoNotTouch 1
       set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($spare_dbu * $spare_dbu)}]
       incr spare_count
@@ -112,7 +132,22 @@ foreach point $spare_points {
   incr group
 }
 close $spare_report
-global_connect
+
+# Every spare's supply pins on the grid's nets, counted
+set spare_open 0
+foreach inst [$spare_block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr spare_open
+    }
+  }
+}
+if {$spare_open > 0} {
+  error "spares: $spare_open supply pins of spare cells are not connected"
+}
 
 puts [format "Spares: %d groups at a %.0f um pitch, %d gates and %d tie cells, %.1f um2" \
   $group $spare_pitch_um $spare_count $group $spare_area]

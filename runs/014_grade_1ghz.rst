@@ -59,3 +59,69 @@ Faster cells cost hold at the fast corner and leakage at the slow corner. Hold r
 swap stage: after the clock tree and at global route in the flow, and in the ECO round, which adds a delay
 cell at every endpoint under 10 ps of hold in either mode before its Vt swap. ``grade1g/leakage.tcl`` sums
 the standard-cell leakage by Vt at the slow and fast corners.
+
+Spare cells
+-----------
+
+``grade1g/spares.tcl`` runs inside the placement stage (``PLACE_HOOK``), after the timing-driven global
+placement and the scan stitching. On the grade's outline 42 points of the 20 um grid are free of the macros
+and the keep-out::
+
+    Spares: 42 groups at a 20 um pitch, 504 gates and 42 tie cells, 48.4 um2
+
+The placement picture shows the groups spread over the standard-cell area, in the channels between the
+bank columns and along the east edge as well as among the logic. The specification's floorplan section gives
+the mix and the reasons.
+
+First layout
+------------
+
+``g1_r1`` is the grade's first layout, built by ``make grade1g`` in the working tree at the scripts of
+5043774 (the stage keys were rewritten in the new format without a stage running again; see below).
+Placement is judged with ideal clocks, the later stages with the propagated tree:
+
+========================= ======================== ================= ======== ===================================
+Stage                     Setup WNS (TNS) at SS    Hold SS / FF      SLVT     Notes
+========================= ======================== ================= ======== ===================================
+Placement, no spares      +125.6 ps (0)            not timed         0.0%     26,109 cells, 3,966.1 um2
+Placement                 +125.6 ps (0)            not timed         0.0%     26,655 cells, 4,016.3 um2
+Clock tree                +13.0 ps (0)             +11.2 / +7.1 ps   0.0%     2,139 hold buffers
+Global route, before      -3.9 ps (-3.9)           -0.2 / -1.3 ps
+Global route, repaired    -21.9 ps (-47.2)         +13.7 / +11.6 ps           30 cells to SLVT, 477 hold buffers
+Routed and extracted      -8.6 ps (-20.1)          +23.1 / +7.2 ps   0.1%     0 router violations, 2,818 s
+ECO round, Vt swap        +17.1 ps (0)             +23.1 / +7.2 ps   0.4%     78 cells to SLVT
+========================= ======================== ================= ======== ===================================
+
+At global route every miss was a bank input: write data, ``ce_in`` and ``we_in`` of banks 0, 1 and 3,
+worst ``g_bank[1].u_bank.u_ram/wd_in[121]`` at -21.9 ps. The banks are clocked 60 to 114 ps ahead of their
+registers at SS for their input hold (specification, "Macro clock"), so the lead comes off these paths,
+and the hold repair at global route added delay to the same pins. After routing the misses were
+``g_bank[1]`` write data (-8.6 ps) and the lookup's ``move_word`` registers (-7.5 ps). The Vt swap took
+every cell of the paths under 15 ps to SLVT in one pass, and a second pass found none.
+
+The clock tree of the grade has a mean insertion delay of 373.7 ps at SS (332.7 to 412.7 ps, spread 80.0
+ps) and 216.5 ps at FF for the core clock; every port budget counts from the mean register arrival, so the
+delay itself takes nothing from the ports. The bank leads at FF are 48.8 to 78.9 ps (at least 45 ps), and
+the queue leads by 35.7 ps (at least 20 ps).
+
+The release's ECO round adds a delay cell at every endpoint under 10 ps of hold in either mode and reroutes
+the cells' nets and their neighbours'. On ``g1_r1`` 36 endpoints were under 10 ps (worst +7.2 ps at FF,
+scan inputs of stash and engine registers and the ring node), and that reroute of 1,450 nets stopped after
+27 minutes, in its second pass, on DRT-1231: the scan-enable pin of ``u_csr_file.counter[199]``, a flop
+whose net was not touched, had no access point. The grade's margin is 5 ps instead
+(``ECO_HOLD_MARGIN`` in ``grade1g/settings.mk``): no endpoint is under it, so the round adds no cell and
+swaps Vt on the routed layout. The round's script stopped on that path too, since it called ``return``
+outside a procedure; it was never taken in release 1.x, and it now exits.
+
+Leakage from ``grade1g/leakage.tcl``, standard cells only (the macros' typical views give 1,160.1 uW at
+every corner):
+
+================ ================================ ================================
+Layout           SS (100 C)                       FF
+================ ================================ ================================
+Release 1.1      320.4 uW (36 SLVT cells 2.9 uW)  18.0 uW
+Grade, g1_r1     334.1 uW (111 SLVT cells 9.0 uW) 19.2 uW
+================ ================================ ================================
+
+The grade leaks 4.3% more at SS: 6.1 uW more in SLVT cells and 7.6 uW in its 619 more LVT cells (spares,
+repair and hold buffers). An SLVT cell leaks on average 7.5 times as much as an LVT cell at SS.
