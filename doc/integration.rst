@@ -41,14 +41,17 @@ File                            Content
 ``ir/``                         Static IR map at 1.25 times peak power, written by ``make handoff-ir``
 =============================== =============================================================================
 
-Two releases are handed over, and each has its own set of views:
+Three levels are handed over, and each has its own set of views:
 
-=========== ================================== ======================= ===============
-Release     Layout                             Built into              Committed under
-=========== ================================== ======================= ===============
-1.0         ``build/nadir_emt/7_eco.odb``      ``build/handoff/``      ``views/``
-1.1 (ECO 1) ``build/eco1/nadir_emt/7_eco.odb`` ``build/eco1/handoff/`` ``views/eco1/``
-=========== ================================== ======================= ===============
+============== ===================================== ========================== ==================
+Level          Layout                                Built into                 Committed under
+============== ===================================== ========================== ==================
+1.0            ``build/nadir_emt/7_eco.odb``         ``build/handoff/``         ``views/``
+1.1 (ECO 1)    ``build/eco1/nadir_emt/7_eco.odb``    ``build/eco1/handoff/``    ``views/eco1/``
+1.2 (1 GHz)    ``build/grade1g/nadir_emt/7_eco.odb`` ``build/grade1g/handoff/`` ``views/grade1g/``
+============== ===================================== ========================== ==================
+
+The 1 GHz grade (1.2) is described under "The 1 GHz grade" below.
 
 Release 1.1 changes only the lookup's parity rule (interface, "Lookup port"). Its ECO adds eight tie cells
 in the places of fillers and reconnects 24 pins inside the block, so nothing changes at the ports: the
@@ -361,6 +364,62 @@ after a ring reset. Only one access may be outstanding on the whole ring. After 
 master must send no frame until that access's response has come back to it, and it must not leave a gap
 inside a frame. A node that receives an access while it still has one in progress discards it without a
 response.
+
+The 1 GHz grade
+---------------
+
+The grade is release 1.1's block, cycle for cycle at every port and with the same six-cycle lookup, built
+for a 1.000 ns core clock. It drops into the 900 MHz part's 64 places with no floorplan change: its die,
+keep-out, pins, pin order and bump sites are release 1.1's, and its LEF abstract and pin table equal 1.1's
+byte for byte. Sign-off's frozen check compares its ports, pins, pin order and outline with release 1.1's
+layout. A chip swaps the GDS, netlist, SPEF, Liberty views and constraints of ``views/grade1g/`` and
+``build/grade1g/handoff/`` for 1.1's.
+
+Only the core clock changes. ``ring_clk`` stays at 125 MHz, the scan shift at 100 MHz, and the
+uncertainties and the port budgets in ps are release 1.x's, so the block keeps 111 ps less of each core cycle
+at every core-clock port. The grade's constraints are release 1.x's with the core period and the bounds of
+one core period at 1,000 ps (``grade1g/derive_sdc.py``).
+
+The grade has its own placement and clock tree. Its mean register insertion delay is 324.6 ps at SS and
+190.1 ps at FF on ``core_clk`` (1.1: 330.5 and 195.0 ps), and the macros lead the registers as in 1.1 (g1_r1,
+``nadir_emt_clocks.txt``). It also carries 504 spare gates in 42 groups (specification, "Spare cells"), so
+that a late fix to all 64 copies can be made in metal alone.
+
+The timing models change with the layout. The table gives the range of each interface's arcs in the 1.1
+views and in the grade's, at the first load of each table (``grade1g/compare_liberty.py``, g1_r1). Per pin
+the arcs move by up to about 100 ps at SS either way, since every path was placed and buffered again; what
+an integrator reads is the worst arc of each interface.
+
+========================== ================ ====== ================== ==================
+Interface                  Arc              Corner 1.1 (ps)           1.2 (ps)
+========================== ================ ====== ================== ==================
+Key in                     setup            SS     -89.9 to -1.0      -90.0 to -7.6
+Command in                 setup            SS     -109.7 to 17.9     -74.9 to 20.2
+Ring in                    setup            SS     -157.9 to -53.2    -166.0 to -63.3
+Result out                 clock to output  SS     373.5 to 462.7     375.0 to 478.9
+Status and ``cmd_ready``   clock to output  SS     395.1 to 456.8     357.0 to 464.2
+Ring out                   clock to output  SS     403.9 to 435.7     410.6 to 454.4
+Key in                     hold             FF     84.9 to 120.2      86.6 to 118.9
+Command in                 hold             FF     75.9 to 130.5      71.2 to 105.4
+Ring in                    hold             FF     99.0 to 136.3      104.5 to 141.9
+Result out                 clock to output  FF     226.6 to 267.3     224.8 to 275.0
+Status and ``cmd_ready``   clock to output  FF     241.2 to 267.2     216.1 to 273.3
+Ring out                   clock to output  FF     222.9 to 237.6     227.2 to 248.3
+========================== ================ ====== ================== ==================
+
+The latest result and ring outputs arrive 16.2 and 18.7 ps later at SS than in 1.1, and the earliest status
+output 25.1 ps earlier at FF, which takes that much from the table manager's hold on ``status_*``. The
+ring inputs ask for up to 9.5 ps more hold at SS and 5.6 ps more at FF. In the grade's sign-off the tightest
+ports are the command inputs at SS setup (+47.7 ps, against +154.5 ps in 1.1) and the ring inputs at FF
+hold (+7.5 ps), both as sign-off counts them from the reference register (g1_r1). The own check
+``liberty-ports`` compares the grade's views with its sign-off as for 1.x (g1_r1). Its differences per
+interface lie within 6 ps of 1.1's; the largest change is at the status outputs' hold at FF, -19.4 ps
+against -13.6 ps, where the model is the more pessimistic. Where the model is optimistic the differences
+moved by at most 1.2 ps (key and command hold up to +36.6 ps, ring-in setup +27.9 ps and hold +16.4 ps,
+ring-out hold +6.6 ps), so the hold-back margins of "Comparison with sign-off" are the ones to use with the grade's views.
+
+The power of one copy rises with the clock: the macros' energy per access is release 1.x's, so their
+power scales by 1,000 / 900, and the standard cells' switching with it.
 
 What the views rest on
 ----------------------

@@ -626,6 +626,52 @@ Cell count                         About 23,750 logic cells planned        Synth
 
 The README keeps the measured values against these limits and the state of sign-off.
 
+The 1 GHz grade
+---------------
+
+A faster part of the switch family runs the pipe at 1 GHz with the 900 MHz part's chip floorplan. The grade
+(release 1.2) is release 1.1's block for that part: the same RTL and function, cycle for cycle at every port,
+with the lookup result six cycles after the key, in the same outline, keep-out, pins, pin order and bumps.
+Only the core clock changes:
+
+========== ==================== ============== ===============================================
+Clock      Port                 Period         Domain
+========== ==================== ============== ===============================================
+core_clk   ``core_clk``         1.000 ns       Lookup, engine, stash, registers, MBIST, macros
+ring_clk   ``ring_clk``         8 ns           As release 1.x
+scan_clk   both clock ports     10 ns          As release 1.x
+========== ==================== ============== ===============================================
+
+The uncertainties (10 ps hold, 35 ps setup) and the port budgets in ps are release 1.x's, because they are
+the neighbours' logic and the wires across the pipe, which a faster clock does not shorten. A core cycle
+leaves 1,000 ps less 35 ps of uncertainty, 965 ps, so the time left inside the block at each core-clock
+port is 111 ps less than in release 1.x:
+
+============================== ========== ========== =======
+Interface                      Budget     Inside     Side
+============================== ========== ========== =======
+Key in                         450 ps     515 ps     West
+Result out                     500 ps     465 ps     East
+Command in                     610 ps     355 ps     South
+Status and ``cmd_ready`` out   555 ps     410 ps     South
+Ring in and out                4 ns       3,965 ps   North
+Scan in and out, shift mode    3 ns       6,965 ps   South
+============================== ========== ========== =======
+
+Every data port is still registered at the pin, so these budgets hold with margin. Inside the block, release
+1.1's layout timed at 1.000 ns missed setup only in the insertion engine's stash write and read paths, the
+search queue's write data and the BIST write data into the banks, by up to 79 ps; the lookup pipeline, the
+hashes and the ports kept more than 50 ps (run gap_r1). Those paths close with upsizing and SLVT cells, so the
+RTL stays as released and no register is retimed.
+
+The grade has its own placement, clock tree and spare cells (see "Spare cells" under "Floorplan"). SLVT cells
+are spent by the resizer after placement, after the clock tree and at global route, and by the ECO round's Vt
+swap on the paths left within 15 ps of failing; the limit is 28% of cells. The macros' energy per access is
+release 1.x's, so their power scales with the clock: 1,000 / 900 times the figures under "Power grid and
+supply", 2.69 mW for each bank and 5.4 mW for the queue at the peak workload, and the standard cells'
+switching power scales the same way. The static IR-drop limit stays 3% per rail at 1.25 times the grade's
+peak power, 2.4% at the peak itself.
+
 Protocol model
 --------------
 

@@ -106,3 +106,18 @@ signoff-grade1g: eco1 grade1g grade1g-handoff
 .PHONY: grade1g-paths
 grade1g-paths:
 	$(PYTHON) flow/worst_paths.py --signoff $(G1_SIGNOFF_OUT) --run $(RUN) --out runs/paths_1ghz.txt
+
+# Gap of release 1.1's layout at the grade's period
+# Times the ECO 1 layout under the grade's constraints, one mode a session,
+# and sorts the setup endpoints under +50 ps by class.
+G1_GAP := $(G1_DIR)/gap
+
+.PHONY: grade1g-gap
+grade1g-gap: eco1 grade1g-src
+	@mkdir -p $(G1_GAP)
+	@for mode in func mbist; do \
+	  GAP_LAYOUT=$(ECO1_PNR) GAP_SDC=$(G1_CONSTRAINTS)/$$mode.sdc GAP_OUT=$(G1_GAP)/$$mode.tsv \
+	    $(OPENROAD) grade1g/gap.tcl > $(G1_GAP)/$$mode.log 2>&1 || { tail -20 $(G1_GAP)/$$mode.log; exit 1; }; \
+	  grep -e '^gap:' -e '^tns' -e '^wns' $(G1_GAP)/$$mode.log; \
+	done
+	$(PYTHON) grade1g/gap_table.py func=$(G1_GAP)/func.tsv mbist=$(G1_GAP)/mbist.tsv | tee $(G1_GAP)/table.txt

@@ -33,6 +33,14 @@ eco1_r1     c936e5f~ ECO sign-off +31.9    0        +9.5      0         0       
 eco1_r2     c936e5f~ ECO sign-off +31.9    0        +9.5      0         0       4,414      013_eco1.rst
 signoff_r6  c936e5f  sign-off     +31.9    0        +9.5      0         0       4,414      013_eco1.rst
 release_1_1 c936e5f  release bars +31.9    0        +9.5      0         0       4,414      013_eco1.rst
+gap_r1      a68b611  gap at 1 GHz -79.1    -8,262.2 n/a       n/a       n/a     n/a        014_grade_1ghz.rst
+g1_place_r1 a68b611  placement    +125.6   0        not run   not run   n/a     4,016      014_grade_1ghz.rst
+g1_cts_r1   a68b611  clock tree   +13.0    0        +7.1      n/a       n/a     not read   014_grade_1ghz.rst
+g1_grt_r1   a68b611  global route -21.9    -47.2    +11.6     0         n/a     not read   014_grade_1ghz.rst
+g1_route_r1 a68b611  routed       -8.6     -20.1    +7.2      0         0       not read   014_grade_1ghz.rst
+g1_eco_r1   a68b611  ECO reroute  stopped  stopped  stopped   n/a       stopped not read   014_grade_1ghz.rst
+g1_eco_r2   5043774~ ECO Vt swap  +17.1    0        +7.2      n/a       n/a     not read   014_grade_1ghz.rst
+g1_so_r1    5043774  sign-off     +17.1    0        +7.2      0         0       4,492      014_grade_1ghz.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
 ``db4a702~`` marks runs made on the working tree just before that commit, with ``STASH_DEPTH`` at 8. The

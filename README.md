@@ -75,17 +75,21 @@ Python 3 and, for `make model`, rumur from Debian and Verilator. The ASAP7 platf
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of ECO 1, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check. `.ci/run` calls it. |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of ECO 1, `--only lock,design,bench` on the 1 GHz grade (its bench at 1.0 ns; its RTL is 1.1's), the flow through placement of release 1.0 and of the grade, `signoff run --early` on each placed database and the floorplan and scan check on each. `.ci/run` calls it. |
 | `make bench` | The twelve testbench runs in Verilator |
 | `make model` | The Murphi models of the move sequence and the move step search on the RTL (rumur and Verilator, outside CI) |
 | `make synth`, `make place`, `make route`, `make finish` | The flow stage by stage, each saving a database under `build/nadir_emt/` |
 | `make eco` | The ECO round on the finished layout: delay cells where hold in either mode is under 10 ps, a reroute of their nets and their neighbours' alone, then a swap of LVT cells to SLVT on setup paths and slow nets (`runs/008_eco_reroute.rst`); sign-off judges its layout |
 | `make congestion` | The global-route congestion map of the clock-tree database |
-| `make signoff` | Every release level: `make signoff-release` (the whole flow and the hand-off views, the sign-off command, the own checks (Vt mix, clock trees, scan shift, IR map, LEF abstract, timing models against sign-off), `make handoff-ir` and the four-state check on the final netlist), then `make signoff-eco1`, the same on the ECO 1 layout |
+| `make signoff` | Every release level: the layouts of release 1.0 and of the grade side by side, then `make signoff-release` (the hand-off views, the sign-off command, the own checks (Vt mix, clock trees, scan shift, IR map, LEF abstract, timing models against sign-off), `make handoff-ir` and the four-state check on the final netlist) beside `make signoff-grade1g` (the same on the grade), then `make signoff-eco1`, the same on the ECO 1 layout |
 | `make eco1` | ECO 1 on the layout of release 1.0: patches the RTL and testbench into `build/eco1/src`, edits the netlist and places its cells without moving any other, routes the changed nets alone, then the release's extraction, Vt swap and streaming (`runs/013_eco1.rst`) |
 | `make eco1-handoff` | The hand-off views of the ECO 1 layout under `build/eco1/handoff/`, committed under `views/eco1/` |
 | `make power-sources` | Writes the bump feed points that sign-off reads, after the die or bump plan moved |
-| `make handoff` | The hand-off views of both releases, under `build/handoff/` and `build/eco1/handoff/`: GDS, LEF abstract with the keep-out free, Liberty at the slow and fast corners, netlist without physical-only cells, SPEF, one stand-alone SDC per mode, pin table, clock insertion delays and scan chain order. The abstract, the Liberty views and the pin table are committed under `views/` and `views/eco1/`, and sign-off compares them with the ones just built |
+| `make grade1g-gap` | Times release 1.1's layout under the grade's constraints and sorts the setup endpoints under +50 ps by class (`runs/014_grade_1ghz.rst`) |
+| `make grade1g-place`, `make grade1g-cts`, `make grade1g-route`, `make grade1g` | The grade's flow through placement, the clock tree, routing, and its ECO round, in `build/grade1g/root` with the release's stage scripts, the grade's constraints and `grade1g/settings.mk`; databases under `build/grade1g/nadir_emt/` |
+| `make grade1g-handoff` | The grade's hand-off views under `build/grade1g/handoff/`, committed under `views/grade1g/` |
+| `make grade1g-paths RUN=name` | The grade's worst setup path of each mode at SS and worst hold path at FF to `runs/paths_1ghz.txt` |
+| `make handoff` | The hand-off views of all three levels, under `build/handoff/`, `build/eco1/handoff/` and `build/grade1g/handoff/`: GDS, LEF abstract with the keep-out free, Liberty at the slow and fast corners, netlist without physical-only cells, SPEF, one stand-alone SDC per mode, pin table, clock insertion delays and scan chain order. The abstract, the Liberty views and the pin table are committed under `views/`, `views/eco1/` and `views/grade1g/`, and sign-off compares them with the ones just built |
 | `make handoff-ir` | Copies the IR map at 1.25 times peak into `build/handoff/ir/` after a sign-off run |
 | `make paths` | Writes the worst setup path of each mode at SS and the worst hold path at FF of a sign-off run to `runs/paths.txt` |
 
@@ -100,12 +104,13 @@ folder.
 | `sim/` | Simulation models of the two macros and the clock-gate cell, and the fault package |
 | `tb/`, `tests/` | Testbench, generated case files and their generator, the four-state check, the floorplan check, the own sign-off checks |
 | `model/` | Python reference model and the Murphi models |
-| `constraints/` | SDC of the `func`, `shift` and `mbist` modes |
+| `constraints/` | SDC of the `func`, `shift` and `mbist` modes of release 1.x; the grade's are written from them into `build/grade1g/constraints/` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configuration, the locked limits, the bump feed points and the list of open items |
 | `doc/` | Specification, interface, design review, integration notes |
-| `views/` | The committed hand-off views of release 1.0 (generated by `make handoff`) and, under `views/eco1/`, of release 1.1 (`make eco1-handoff`) |
+| `views/` | The committed hand-off views of release 1.0 (generated by `make handoff`), under `views/eco1/` of release 1.1 (`make eco1-handoff`) and under `views/grade1g/` of the 1 GHz grade (`make grade1g-handoff`) |
 | `eco/` | ECO 1: the RTL and testbench patches, the netlist edit and the route of the changed nets, and its make rules |
+| `grade1g/` | The 1 GHz grade: its stage settings, make rules, the writers of its design description and constraints, the spare cells, the gap study and the leakage and Liberty comparisons |
 | `runs/` | Table of runs, a record of each run that decided something, pictures and report excerpts |
 
 ## Status
