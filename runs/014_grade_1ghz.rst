@@ -101,8 +101,10 @@ every cell of the paths under 15 ps to SLVT in one pass, and a second pass found
 
 The clock tree of the grade has a mean insertion delay of 373.7 ps at SS (332.7 to 412.7 ps, spread 80.0
 ps) and 216.5 ps at FF for the core clock; every port budget counts from the mean register arrival, so the
-delay itself takes nothing from the ports. The bank leads at FF are 48.8 to 78.9 ps (at least 45 ps), and
-the queue leads by 35.7 ps (at least 20 ps).
+delay itself takes nothing from the ports. After the tree the bank clocks led their registers by 48.8 to
+78.9 ps at FF and the queue by 35.7 ps. On the routed layout the own check ``clock-trees`` read the banks at
+45.6 to 77.5 ps (at least 45 ps; bank 5 is the one within 1 ps of it) and the queue at 35.6 ps on its write
+clock and 50.6 ps on its read clock (at least 20 ps).
 
 The release's ECO round adds a delay cell at every endpoint under 10 ps of hold in either mode and reroutes
 the cells' nets and their neighbours'. On ``g1_r1`` 36 endpoints were under 10 ps (worst +7.2 ps at FF,

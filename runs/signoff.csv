@@ -16,6 +16,23 @@ nadir_emt,setup_slack_ns,0.031926
 nadir_emt,synth_cells,25813
 nadir_emt,timed_endpoints,27927
 nadir_emt,wire_length_um,370171
+nadir_emt_1ghz,bench_insert_cycles,46
+nadir_emt_1ghz,bench_lookups_lost,0
+nadir_emt_1ghz,bench_steady_end_ns,41827.5
+nadir_emt_1ghz,bench_steady_start_ns,23746.5
+nadir_emt_1ghz,cell_area_um2,4492.42
+nadir_emt_1ghz,core_area_um2,30737
+nadir_emt_1ghz,die_area_um2,31503.1
+nadir_emt_1ghz,excepted_endpoints,244
+nadir_emt_1ghz,exceptions,13
+nadir_emt_1ghz,hold_slack_ns,0.007243
+nadir_emt_1ghz,max_delays_ns,1
+nadir_emt_1ghz,period_ns,1
+nadir_emt_1ghz,power_mw,40.9976
+nadir_emt_1ghz,setup_slack_ns,0.017127
+nadir_emt_1ghz,synth_cells,26033
+nadir_emt_1ghz,timed_endpoints,27927
+nadir_emt_1ghz,wire_length_um,361013
 nadir_emt_eco1,bench_insert_cycles,44
 nadir_emt_eco1,bench_lookups_lost,0
 nadir_emt_eco1,bench_steady_end_ns,45847.1
