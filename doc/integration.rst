@@ -380,6 +380,10 @@ uncertainties and the port budgets in ps are release 1.x's, so the block keeps 1
 at every core-clock port. The grade's constraints are release 1.x's with the core period and the bounds of
 one core period at 1,000 ps (``grade1g/derive_sdc.py``).
 
+Figures marked g1_r1 come from the grade's first layout; ``signoff_r7`` rebuilt it from an empty build
+folder with the spare cells' supply pins connected, and wrote the same timing and the same abstract, Liberty
+views and pin table, byte for byte.
+
 The grade has its own placement and clock tree. Its mean register insertion delay is 324.6 ps at SS and
 190.1 ps at FF on ``core_clk`` (1.1: 330.5 and 195.0 ps), and the macros lead the registers as in 1.1 (g1_r1,
 ``nadir_emt_clocks.txt``). It also carries 504 spare gates in 42 groups (specification, "Spare cells"), so

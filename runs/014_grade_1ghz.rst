@@ -127,3 +127,127 @@ Grade, g1_r1     334.1 uW (111 SLVT cells 9.0 uW) 19.2 uW
 
 The grade leaks 4.3% more at SS: 6.1 uW more in SLVT cells and 7.6 uW in its 619 more LVT cells (spares,
 repair and hold buffers). An SLVT cell leaks on average 7.5 times as much as an LVT cell at SS.
+
+Spare cells' supply pins
+------------------------
+
+``g1_so_r1`` (``signoff run`` on ``g1_r1``'s layout at 5043774) passed timing, DRC, LVS and equivalence but
+failed ``grid``: the 1,092 supply pins of the 546 spare cells were on no net, because the cells were made
+dont_touch before ``global_connect`` ran. The cells sat on the rails by abutment, which is why LVS passed,
+and ``ir`` stopped because it could not count their current. ``rebuilt`` and ``record`` failed for want
+of committed views and a recorded row. The spare script now connects each spare's VDD and VSS
+pins before it sets the flag, and stops if any supply pin of a spare is left open; that count, run on
+``g1_r1``'s placement, stops with 1,092 open pins. The fix changes no cell, wire or timing: the grade's
+layout built with it in ``signoff_r7`` has the same slack at every stage and the same hand-off views, byte
+for byte, as ``g1_r1``.
+
+Sign-off
+--------
+
+``g1_record`` is ``signoff run --record`` on the grade's layout as ``signoff_r7`` built it (run from the
+working tree at 37117f3, whose scripts are those of 8ae2fe7, with ``-D layout`` set to that build folder).
+It gave SIGNOFF PASS
+with 30 checks passed and wrote the grade's 17 figures to ``runs/signoff.csv`` (commit f9b4496)::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS nadir_emt_1ghz: 30 passed; not applicable: antenna, levels, faults, record
+
+======================================= ============================================================
+Figure                                  g1_record
+======================================= ============================================================
+Setup WNS at SS, func / mbist / shift   +17.1 / +17.1 / +924.1 ps, TNS 0
+Setup WNS at TT / FF, func              +142.8 / +194.2 ps
+Hold WNS at SS / TT / FF, every mode    +23.1 / +16.5 / +7.2 ps
+Static IR drop at the peak workload     VDD 1.33% (9.28 mV, bank 4), VSS 1.49% (10.5 mV, the queue)
+Power at the sustained run, TT          41.0 mW, macros 30.8 mW (release 1.1: 37.1 and 27.8 mW)
+Cells placed, cell area                 30,457 cells, 4,492.4 um2, 52.5% utilization
+Clock pin slew at TT, skew              35.4 ps, 59.3 ps
+DRC, LVS, router                        0 markers, pass, 0 violations
+Sustained run at 1.0 ns                 46 cycles an insert, 0 lookups lost
+======================================= ============================================================
+
+The worst setup path at SS (``runs/paths_1ghz.txt``) runs from the core reset synchronizer's second stage
+through nine buffers of the synchronous reset's fanout to ``eng_rsp_alt[17]``; the worst hold path at FF runs
+from ``command_entry[69]`` to ``eng_req_key[69]``. The macros' power rose by 1,000 / 900 to the figure, as
+their energy per access is release 1.x's. The sustained run counts 46 cycles an insert at 1.0 ns against 44
+at 1.111 ns: its ring accesses and its reset take fixed times in ns and so other numbers of core cycles, which
+moves where its seeded traffic falls. That cause was reasoned from the bench's code and not traced further.
+
+Every level from an empty build folder
+--------------------------------------
+
+``signoff_r7`` is ``make signoff`` (8 threads a run) in a clean clone of 8ae2fe7 with an empty build folder.
+It built release 1.0's layout and the grade's layout and views side by side, judged release 1.0 and the
+grade side by side while ECO 1's layout was built, and judged ECO 1 last. Before the sign-off of the grade
+began, the clone was moved to f9b4496, which adds only the row of ``g1_record`` to ``runs/signoff.csv``; no
+stage input changed. Stage times, in seconds:
+
+=================== ============= =========== =========================================================
+Stage               Release 1.0   Grade       Notes
+=================== ============= =========== =========================================================
+Synthesis           19            21          the grade's netlist equals release 1.1's byte for byte
+Floorplan           9             8
+Power grid          37            39
+Placement           117           121         the grade's with its spare cells
+Clock tree          134 + 26      147 + 26    functional tree, then shift-mode hold
+Routing             2,890         2,521       the two ran side by side
+Finishing           64            62
+ECO round           2,293         183         release: 22 delay cells and their reroute (2,101 s);
+                                              grade: Vt swap alone; streaming not counted
+Hand-off views      28            25          the netlist, abstract and GDS step; the timing and
+                                              Liberty sessions that follow were not timed
+=================== ============= =========== =========================================================
+
+ECO 1's layout took 106 s for its netlist edit, 110 s for its route and 95 s for extraction, Vt swap and
+timing.
+
+The release's layout equals the one it was released with: ``7_eco.odb``, ``7_1_eco_route.odb`` and the
+netlist ``7_eco.v`` have the same sha256 as the build folder of ``signoff_r4`` to ``signoff_r6``, and its
+GDS differs only in the 570 bytes of the library and structure time stamps. The flow's scripts that the
+releases share changed for the grade (``synth.tcl``, ``floorplan.tcl``, ``place.tcl``, ``eco_modes.tcl``,
+``eco_reroute.tcl`` and the make rules), so release 1.0's keys of synthesis, floorplan, placement and the
+ECO round changed; each of those stages, run again on the release, wrote the same netlist and databases,
+and every later key and the committed views are unchanged.
+
+ECO 1's layout, rebuilt on that release layout, equals its release too: ``7_eco.odb`` and ``7_eco.v`` have the
+sha256 of the build folder of ``signoff_r6``, and all three levels' committed views matched the ones just
+written. The run ended so::
+
+    SIGNOFF PASS nadir_emt: 30 passed; not applicable: frozen, antenna, levels, faults
+    own-checks: PASS
+    XCHECK PASS
+    SIGNOFF PASS nadir_emt_1ghz: 31 passed; not applicable: antenna, levels, faults
+    own-checks: PASS
+    XCHECK PASS
+    SIGNOFF PASS nadir_emt_eco1: 31 passed; not applicable: antenna, levels, faults
+    own-checks: PASS
+    XCHECK PASS
+    make signoff exit 0 after 7,831 s
+
+The grade's figures in ``signoff_r7`` equal those of ``g1_record`` to the last digit, and its record check
+passed against them. Its own checks read SLVT at 0.4% of cells (111 of 30,457), the static drop at 1.25
+times peak at 1.66% on VDD (11.6 mV, bank 4) and 1.87% on VSS (13.1 mV, the queue), every chain shifting
+its flush and random patterns, the macro clock leads above and the timing models against sign-off. Release
+1.0's figures equal ``signoff_r4``'s and ECO 1's equal ``eco1_r2``'s.
+
+Release bars
+------------
+
+``release_1_2`` is the release run on the grade's configuration, from the working tree at f9b4496 with
+``-D layout`` set to ``signoff_r7``'s grade layout, with an output folder of its own::
+
+    signoff run signoff/nadir_emt_1ghz.toml --release -D layout=BUILD/grade1g/nadir_emt -j 6 --out build/signoff_release_1_2
+
+It gave SIGNOFF PASS with 31 checks passed in 901 s, and report.json records the run as a release with
+nothing left out::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS nadir_emt_1ghz: 31 passed; not applicable: antenna, levels, faults

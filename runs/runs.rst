@@ -41,6 +41,9 @@ g1_route_r1 a68b611  routed       -8.6     -20.1    +7.2      0         0       
 g1_eco_r1   a68b611  ECO reroute  stopped  stopped  stopped   n/a       stopped not read   014_grade_1ghz.rst
 g1_eco_r2   5043774~ ECO Vt swap  +17.1    0        +7.2      n/a       n/a     not read   014_grade_1ghz.rst
 g1_so_r1    5043774  sign-off     +17.1    0        +7.2      0         0       4,492      014_grade_1ghz.rst
+g1_record   f9b4496~ sign-off     +17.1    0        +7.2      0         0       4,492      014_grade_1ghz.rst
+signoff_r7  f9b4496  sign-off     +17.1    0        +7.2      0         0       4,492      014_grade_1ghz.rst
+release_1_2 f9b4496  release bars +17.1    0        +7.2      0         0       4,492      014_grade_1ghz.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
 ``db4a702~`` marks runs made on the working tree just before that commit, with ``STASH_DEPTH`` at 8. The
@@ -67,3 +70,13 @@ folder, in which no stage ran again, and ``release_1_0`` is ``signoff run --rele
 on its configuration and the record check for want of a row. ``signoff_r6`` is ``make signoff`` of both
 levels in a clean clone of c936e5f, and ``release_1_1`` is ``signoff run --release`` on the ECO layout. Their
 figures are the ECO layout's; release 1.0's stay those of ``signoff_r5``.
+
+The rows from ``gap_r1`` on are the 1 GHz grade's, at a 1.000 ns core clock. ``gap_r1`` timed release 1.1's
+layout under the grade's constraints. ``g1_place_r1`` to ``g1_route_r1`` are the stages of the grade's first
+layout, ``g1_eco_r1`` its ECO round with the release's 10 ps hold margin, stopped by the router, and
+``g1_eco_r2`` the round with the grade's 5 ps margin. ``g1_so_r1`` judged that layout and failed on the
+spare cells' supply pins. ``signoff_r7`` is ``make signoff`` of all three levels in a clean clone of 8ae2fe7
+with an empty build folder, moved to f9b4496 (the record row alone) before the grade's sign-off;
+``g1_record`` is ``signoff run --record`` on its grade layout, and ``release_1_2`` the release run on it. The
+row of ``signoff_r7`` gives the grade's figures; its release 1.0 and ECO 1 figures equal ``signoff_r4``'s
+and ``eco1_r2``'s.

@@ -3,7 +3,8 @@
 Nadir-EMT is the exact-match flow table of one switch-pipe stage: 2,048 entries in two cuckoo tables of four
 ways over eight 256 x 128 SRAM banks, one lookup a cycle with hit and a 16-bit action pointer six cycles after
 the key, and an insertion engine with a three-level breadth-first displacement search, a move sequencer and a
-twelve-entry stash. It is built in ASAP7 at 900 MHz and placed 64 times on the switch.
+twelve-entry stash. It is built in ASAP7 at 900 MHz and placed 64 times on the switch, and as a 1 GHz grade
+(release 1.2) that drops into the same 64 places.
 
 ![Routed layout](runs/layout.png)
 
@@ -21,12 +22,25 @@ clone of c936e5f built and judged both levels (run `signoff_r6`: SIGNOFF PASS at
 `runs/013_eco1.rst`). Nothing is open in `signoff/pending`. The engine's own handling of a word with odd parity
 is unchanged from 1.0 and stays open (see Status).
 
+**Release 1.2** is commit f9b4496: the 1 GHz grade, release 1.1's RTL and function at a 1.000 ns core clock in
+release 1.1's outline, keep-out, pins, pin order and bumps, with its own placement, clock tree and 546 spare
+cells. The grade's layout stages are the release's scripts run in `build/grade1g/root` with the grade's
+constraints and `grade1g/settings.mk`. `make signoff` in a clean clone with an empty build folder built and
+judged all three levels (run `signoff_r7`: SIGNOFF PASS at each of the three configurations, with every own
+check and the four-state check passing on each layout), and `signoff run signoff/nadir_emt_1ghz.toml --release`
+gave SIGNOFF PASS (run `release_1_2`, `runs/014_grade_1ghz.rst`). The clean clone was of 8ae2fe7 and was
+moved to f9b4496, which adds only the grade's row of recorded figures, before the grade's sign-off began. The
+grade meets 1.000 ns with +17.1 ps of setup at SS and +7.2 ps of hold at FF, with 0.4% SLVT cells, a static
+drop of 1.66% (VDD) and 1.87% (VSS) at 1.25 times its peak power of 41.0 mW, and 23,785 logic cells
+(30,457 placed, 546 of them spares). The RTL is release 1.1's, unchanged.
+
 ## Releases
 
 | Release | Commit | What it changed | Sign-off |
 |---|---|---|---|
 | 1.0 | 01662ce | The signed-off block | `make signoff` (`signoff_r5`) and `--release` (`release_1_0`): SIGNOFF PASS |
 | 1.1 | c936e5f | ECO 1: parity of every word a lookup reads sets `result_error` and counts in LOOKUP_ERRORS | `make signoff` (`signoff_r6`) and `--release` (`release_1_1`): SIGNOFF PASS |
+| 1.2 | f9b4496 | The 1 GHz grade: release 1.1 at a 1.000 ns core clock in the same outline and pins, with spare cells | `make signoff` of all three levels (`signoff_r7`) and `--release` (`release_1_2`): SIGNOFF PASS |
 
 ## Targets and results
 
@@ -35,34 +49,39 @@ build folder (run `signoff_r4`, `runs/011_fourth_layout.rst`). No input of a lay
 `signoff_r5`, `make signoff` in a clean clone of the release commit on that build folder, ran only the sign-off
 command and the checks and gave the same figures to the last digit. Release 1.1 figures come from the ECO 1
 layout in sign-off run `eco1_r2` (`signoff run --record` on that layout), which `signoff_r6` repeated within
-the record check's 2%. Bench figures come from the same runs.
+the record check's 2%. Release 1.2 figures come from the grade's layout as `make signoff` built it from a
+clean clone with an empty build folder (run `signoff_r7`), judged by `signoff run --record` (run `g1_record`)
+and by `signoff_r7` itself within the record check's 2%. Bench figures come from the same runs; the grade's
+bench runs at 1.0 ns.
 
-| Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | Run |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 1.111 ns, WNS at least 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | signoff_r4; eco1_r2 |
-| Setup at TT / FF (func) | at least 0 | +249.3 / +299.9 ps | +249.1 / +299.9 ps | signoff_r4; eco1_r2 |
-| Hold, every mode, SS / TT / FF | at least 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | signoff_r4; eco1_r2 |
-| Hold at the scan inputs, shift, SS / TT / FF | at least 0 | +59.0 / +44.9 / +37.5 ps | unchanged: the ECO touches no scan-input net | signoff_r4; eco1_r2 |
-| Lookup latency | at most 7 cycles | 6 cycles | 6 cycles | bench `lookup_line_rate` |
-| Insert throughput at 90% fill, lookups at line rate | at most 112 cycles an insert | 44 | 44 | bench `sustained` |
-| Lookups lost | 0 | 0 | 0 | bench `sustained` |
-| Outline | 53% utilization, aspect at most 1.25, die at most 31,503.1 um2 | 52.3% routed; die 160.272 x 196.560 um (31,503.1 um2), core 158.112 x 194.400 um, aspect 1.23 | as 1.0, 52.3% routed; frozen check: 0 changes to ports, pins, pin order, outline, clock tree, placement | signoff_r4; eco1_r2 |
-| Keep-out | 24 x 24 um at the northeast corner | hard blockage on every layer, free in the LEF abstract | as 1.0; abstract equal to 1.0's | signoff_r4; eco1_r2, own check `lef-abstract` |
-| Vt mix | SLVT at most 28% of cells | 0.1% | 0.1% | own check `vt-mix` |
-| Scan | 16 balanced chains | 16 chains of 250 to 251 flops, 3 lockup latches; shift simulated through every chain | as 1.0, shift simulated through every chain | own check `scan-shift` |
-| Static IR drop at 1.25 x peak | 3% per rail | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV); maps in `runs/ir_map_*.png` | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV) | signoff_r4; eco1_r2, own check `ir-map` |
-| Power at the sustained run | estimate | 37.1 mW, of which macros 27.8 mW | 37.1 mW, of which macros 27.8 mW | signoff_r4; eco1_r2 |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | signals on M2 to M7 | signoff_r4; eco1_r2 |
-| DRC, LVS, router | clean | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | signoff_r4; eco1_r2 |
-| Data slew, capacitance, fanout | Liberty's limits | no violation | no violation | signoff_r4; eco1_r2 |
-| Clock pin slew at TT | 60 ps | 41.4 ps | 41.4 ps | signoff_r4; eco1_r2 |
-| Buffer at every port | all switching ports | every port | every port | signoff_r4; eco1_r2 |
-| Macro clock lead at FF | banks at least 45 ps, queue at least 20 ps | banks 70.0 ps and more, queue 32.9 ps (write clock) and 41.2 ps (read clock) | as 1.0 (clock tree frozen), own check passes | own check `clock-trees` |
-| MBIST on the final netlist | passes | gate-level `mbist` run passes, with a stuck bit planted in each of the nine macros in turn (banks 0 to 7, then the queue) and reported by the controller | gate-level `mbist` run passes, with the same nine planted faults | signoff_r4; eco1_r2 |
-| Cell count | at most 52,000 | 23,597 logic cells at STASH_DEPTH 12 | 23,785 logic cells in the synthesis of the patched RTL; layout: release 1.0's cells and 8 tie cells | signoff_r4; eco1_r2 |
-| Parity of every word a lookup reads (1.1) | specified rule | n/a | every case passes; the cases in which the rules differ fail on 1.0's RTL | bench `delete_modify`, `lookup_line_rate`, `insert_paths`, `mbist` |
-| ECO size (1.1) | no release cell moved or removed | n/a | 8 cells added, 0 removed, 0 resized, 0 moved; 25 nets routed | eco1_r2, check `frozen` |
-| ECO routing time (1.1) | minutes | n/a | 125 s of detailed routing, 379 s for the ECO layout | `make eco1` |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | Release 1.2 (1 GHz grade) | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C with OCV | 1.111 ns (1.2: 1.000 ns), WNS at least 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | 1.000 ns: +17.1 ps func, +17.1 ps mbist, +924.1 ps shift; TNS 0 | signoff_r4; eco1_r2; signoff_r7 |
+| Setup at TT / FF (func) | at least 0 | +249.3 / +299.9 ps | +249.1 / +299.9 ps | +142.8 / +194.2 ps | signoff_r4; eco1_r2; signoff_r7 |
+| Hold, every mode, SS / TT / FF | at least 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | +23.1 / +16.5 / +7.2 ps, TNS 0 | signoff_r4; eco1_r2; signoff_r7 |
+| Hold at the scan inputs, shift, SS / TT / FF | at least 0 | +59.0 / +44.9 / +37.5 ps | unchanged: the ECO touches no scan-input net | at least the shift mode's worst, +23.1 / +16.5 / +7.2 ps | signoff_r4; eco1_r2; signoff_r7 |
+| Lookup latency | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | bench `lookup_line_rate` |
+| Insert throughput at 90% fill, lookups at line rate | at most 112 cycles an insert | 44 | 44 | 46 | bench `sustained` |
+| Lookups lost | 0 | 0 | 0 | 0 | bench `sustained` |
+| Outline | 53% utilization, aspect at most 1.25, die at most 31,503.1 um2 | 52.3% routed; die 160.272 x 196.560 um (31,503.1 um2), core 158.112 x 194.400 um, aspect 1.23 | as 1.0, 52.3% routed; frozen check: 0 changes to ports, pins, pin order, outline, clock tree, placement | release 1.1's die and core, 52.5% routed; frozen check: 0 changes to ports, pins, pin order, outline | signoff_r4; eco1_r2; signoff_r7 |
+| Keep-out | 24 x 24 um at the northeast corner | hard blockage on every layer, free in the LEF abstract | as 1.0; abstract equal to 1.0's | as 1.1; abstract and pin table equal to 1.1's | signoff_r4; eco1_r2; signoff_r7, own check `lef-abstract` |
+| Vt mix | SLVT at most 28% of cells | 0.1% | 0.1% | 0.4% (111 cells): 0.0% after placement and the tree, 0.1% after routing, 78 cells in the ECO round | own check `vt-mix` |
+| Scan | 16 balanced chains | 16 chains of 250 to 251 flops, 3 lockup latches; shift simulated through every chain | as 1.0, shift simulated through every chain | as 1.0, spare cells outside the chains; shift simulated through every chain | own check `scan-shift` |
+| Static IR drop at 1.25 x peak | 3% per rail | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV); maps in `runs/ir_map_*.png` | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV) | VDD 1.66%, VSS 1.87% (1.49% at peak, 10.5 mV) | signoff_r4; eco1_r2; signoff_r7, own check `ir-map` |
+| Power at the sustained run | estimate | 37.1 mW, of which macros 27.8 mW | 37.1 mW, of which macros 27.8 mW | 41.0 mW at 1 GHz, of which macros 30.8 mW | signoff_r4; eco1_r2; signoff_r7 |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | signoff_r4; eco1_r2; signoff_r7 |
+| DRC, LVS, router | clean | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | signoff_r4; eco1_r2; signoff_r7 |
+| Data slew, capacitance, fanout | Liberty's limits | no violation | no violation | no violation | signoff_r4; eco1_r2; signoff_r7 |
+| Clock pin slew at TT | 60 ps | 41.4 ps | 41.4 ps | 35.4 ps | signoff_r4; eco1_r2; signoff_r7 |
+| Buffer at every port | all switching ports | every port | every port | every port | signoff_r4; eco1_r2; signoff_r7 |
+| Macro clock lead at FF | banks at least 45 ps, queue at least 20 ps | banks 70.0 ps and more, queue 32.9 ps (write clock) and 41.2 ps (read clock) | as 1.0 (clock tree frozen), own check passes | banks 45.6 to 77.5 ps, queue 35.6 ps (write clock) and 50.6 ps (read clock) | own check `clock-trees` |
+| MBIST on the final netlist | passes | gate-level `mbist` run passes, with a stuck bit planted in each of the nine macros in turn (banks 0 to 7, then the queue) and reported by the controller | gate-level `mbist` run passes, with the same nine planted faults | gate-level `mbist` run passes at 1.0 ns with the same nine planted faults | signoff_r4; eco1_r2; signoff_r7 |
+| Cell count | at most 52,000 | 23,597 logic cells at STASH_DEPTH 12 | 23,785 logic cells in the synthesis of the patched RTL; layout: release 1.0's cells and 8 tie cells | 23,785 logic cells, release 1.1's netlist byte for byte; 30,457 placed cells, 546 of them spares | signoff_r4; eco1_r2; signoff_r7 |
+| Parity of every word a lookup reads (1.1) | specified rule | n/a | every case passes; the cases in which the rules differ fail on 1.0's RTL | as 1.1, bench at 1.0 ns | bench `delete_modify`, `lookup_line_rate`, `insert_paths`, `mbist` |
+| ECO size (1.1) | no release cell moved or removed | n/a | 8 cells added, 0 removed, 0 resized, 0 moved; 25 nets routed | n/a | eco1_r2, check `frozen` |
+| ECO routing time (1.1) | minutes | n/a | 125 s of detailed routing, 379 s for the ECO layout | n/a | `make eco1` |
+| Spare cells (1.2) | evenly spread, inputs tied, outputs open, dont_touch, outside the chains | n/a | n/a | 42 groups of 12 gates and a tie cell on a 20 um grid, 546 cells, 48.4 um2 | specification, "Spare cells" |
+| Leakage of the standard cells at SS (1.2) | reported | n/a | 320.4 uW | 334.1 uW, 9.0 uW of it in SLVT cells | `grade1g/leakage.tcl` |
 
 ## Tools
 
@@ -115,7 +134,8 @@ folder.
 
 ## Status
 
-Figures are from `signoff_r4` and `signoff_r5` (the same layout) unless named otherwise.
+Figures are from `signoff_r4` and `signoff_r5` (the same layout) unless named otherwise; the grade's are
+from `signoff_r7` and `g1_record` (the same layout).
 
 Closed in release 1.0: the specification and interface, the reference model, the Murphi models of the move
 sequence and the search that times each move step on the RTL under every legal key pattern, the RTL
@@ -143,6 +163,17 @@ cleared is free to the next insert into its bucket, a search can move a word wit
 other table, and an odd word stays until it is written over or the table is cleared. The counts made before
 that stay in LOOKUP_ERRORS, and the interface states the behaviour.
 
+Closed in release 1.2 (the 1 GHz grade): the gap of release 1.1 at 1.000 ns sorted by class (every miss in
+the engine's stash and write-data paths and the BIST write data, worst -79.1 ps; `gap_r1`), the Vt plan and
+its share after each stage, the grade's flow folder that runs the release's stage scripts with the grade's
+constraints and settings, 546 spare cells, the grade's layout closed without an RTL change (setup +17.1 ps
+at SS, hold +7.2 ps at FF, SLVT 0.4%), its hand-off views (abstract and pin table equal to 1.1's), its
+sign-off configuration with the frozen table against release 1.1, CI through the grade's placement,
+`make signoff` of all three levels from a clean clone with an empty build folder (`signoff_r7`, 7,831 s at 8
+threads a run, with the layouts of release 1.0 and of the grade side by side; SIGNOFF PASS at each level,
+every own check and the four-state check passing, release 1.0's and ECO 1's layouts byte for byte those
+they were released with), and the release bars (`release_1_2`).
+
 Nothing is open in `signoff/pending`.
 
 Known weaknesses: two mutants survive (a reset term in a ring node clock-gate enable, reachable only by a
@@ -159,3 +190,14 @@ constraints' clock driver and its edge are not in them and the own check `libert
 arrival of the reference register; `doc/integration.rst` gives the parts of each difference and the margin
 that an integrator holds back. The MBIST end is taken at the ports from the first lookup that the block lets
 through after the run, not from a STATUS read in that cycle.
+
+Weaknesses of the 1 GHz grade: the release's ECO round, with its 10 ps hold margin, stopped on the grade's
+first layout after 27 minutes of rerouting 1,450 nets (DRT-1231, a scan-enable pin of an untouched flop left
+without an access point); the grade sets a 5 ps margin, under which no endpoint lies, so its round adds no
+cell, and the reroute's handling of DRT-1231 is not fixed. Bank 5's clock leads its registers by 45.6 ps at
+FF, 0.6 ps above the 45 ps that its input hold needs. The ring inputs hold by +7.5 ps at FF and the command
+inputs meet setup by +47.7 ps at SS in sign-off, the tightest ports. The scan-input hold of the grade was
+not read apart from the shift mode's worst hold over every endpoint. No metal-only change has been made
+with the spare cells yet, so their use is planned, not shown. The sustained run counts 46 cycles an insert
+at 1.0 ns against 44 at 1.111 ns, reasoned to come from its ring accesses and reset lasting fixed times in
+ns, and not traced.
