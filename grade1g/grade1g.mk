@@ -38,23 +38,27 @@ $(G1_CONSTRAINTS)/%.sdc: constraints/%.sdc grade1g/derive_sdc.py FORCE
 # to the grade's own folders, so that every stage script and rule of the
 # release serves the grade unchanged. The RTL paths of the description
 # lead through build/eco1 to release 1.1's patched copy.
+# root.done holds the checkout's path, so that a build folder kept from
+# another checkout gets links to this one.
 grade1g-root: $(G1_ROOT)/root.done
 
-$(G1_ROOT)/root.done: grade1g/grade1g.mk
-	@rm -rf $(G1_ROOT)
-	@mkdir -p $(G1_ROOT)/build
-	@for item in Makefile flow tests eco sim tb rtl model signoff grade1g views doc; do \
+$(G1_ROOT)/root.done: grade1g/grade1g.mk FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" = "$(CURDIR)" ] && [ $@ -nt grade1g/grade1g.mk ]; then exit 0; fi; \
+	echo "grade1g-root: linking $(G1_ROOT) to $(CURDIR)"; \
+	rm -rf $(G1_ROOT); \
+	mkdir -p $(G1_ROOT)/build; \
+	for item in Makefile flow tests eco sim tb rtl model signoff grade1g views doc; do \
 	  ln -s $(CURDIR)/$$item $(G1_ROOT)/$$item; \
-	done
-	@ln -s $(CURDIR)/$(G1_DESIGN) $(G1_ROOT)/design.json
-	@ln -s $(CURDIR)/$(G1_CONSTRAINTS) $(G1_ROOT)/constraints
-	@mkdir -p $(G1_DIR)/synth $(G1_PNR) $(G1_DIR)/handoff $(G1_DIR)/checks
-	@ln -s $(CURDIR)/$(G1_DIR)/synth $(G1_ROOT)/build/synth
-	@ln -s $(CURDIR)/$(G1_PNR) $(G1_ROOT)/build/nadir_emt
-	@ln -s $(CURDIR)/$(G1_DIR)/handoff $(G1_ROOT)/build/handoff
-	@ln -s $(CURDIR)/$(G1_DIR)/checks $(G1_ROOT)/build/checks
-	@ln -s $(CURDIR)/build/eco1 $(G1_ROOT)/build/eco1
-	@touch $@
+	done; \
+	ln -s $(CURDIR)/$(G1_DESIGN) $(G1_ROOT)/design.json; \
+	ln -s $(CURDIR)/$(G1_CONSTRAINTS) $(G1_ROOT)/constraints; \
+	mkdir -p $(G1_DIR)/synth $(G1_PNR) $(G1_DIR)/handoff $(G1_DIR)/checks; \
+	ln -s $(CURDIR)/$(G1_DIR)/synth $(G1_ROOT)/build/synth; \
+	ln -s $(CURDIR)/$(G1_PNR) $(G1_ROOT)/build/nadir_emt; \
+	ln -s $(CURDIR)/$(G1_DIR)/handoff $(G1_ROOT)/build/handoff; \
+	ln -s $(CURDIR)/$(G1_DIR)/checks $(G1_ROOT)/build/checks; \
+	ln -s $(CURDIR)/build/eco1 $(G1_ROOT)/build/eco1; \
+	echo "$(CURDIR)" > $@
 
 # Stages in the grade's folder
 # THREADS is pinned, since the placer and router repeat their results only
