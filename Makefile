@@ -114,13 +114,18 @@ include tests/checks/checks.mk
 # grade's layout and views do not depend on each other, so they are built
 # side by side, each at its own pinned thread count. Release 1.0 and the
 # grade are then judged side by side, while ECO 1's layout, which the
-# grade's frozen check reads, is built; ECO 1 is judged last.
+# grade's frozen check reads, is built. The levels derived from those
+# layouts (signoff-derived, ECO 1 and those that the ECO files add) are
+# built and judged last, two at a time.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-layouts || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-release signoff-grade1g || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-derived || status=1; \
 	exit $$status
+
+.PHONY: signoff-derived
+signoff-derived: signoff-eco1
 
 .PHONY: signoff-layouts
 signoff-layouts: eco grade1g-handoff
