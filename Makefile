@@ -71,11 +71,13 @@ model:
 
 # Continuous integration
 # The grade has release 1.1's RTL, so its bench runs at its own clock and
-# its coverage and mutants are release 1.1's.
-ci: eco1-src grade1g-src
+# its coverage and mutants are release 1.1's. ECO 2's patched copy gets
+# all three at the grade's clock.
+ci: eco1-src grade1g-src eco2-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/nadir_emt_eco1.ci
 	signoff run $(G1_CONFIG) --only lock,design,bench --out build/signoff/nadir_emt_1ghz.ci
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/nadir_emt_eco2.ci
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 	$(CHECK_FLOORPLAN)
@@ -159,3 +161,6 @@ include eco/eco1/eco1.mk
 
 # The 1 GHz grade
 include grade1g/grade1g.mk
+
+# ECO 2 on the grade
+include eco/eco2/eco2.mk

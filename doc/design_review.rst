@@ -196,25 +196,29 @@ timing and four-state propagation.
        count, but the engine takes the way as free, so the next insert into that bucket writes over it, and
        from then on the key misses with ``result_error`` low.
      - High
-     - None in ECO 1. The engine does not check parity in either release, and a guard in it (an odd way
-       never free, never expanded, cleaned by a command that reads it) is a change of the engine beyond
-       this ECO. The interface states the behaviour, and the errors counted before the overwrite stay in
-       LOOKUP_ERRORS. Left open for a later release.
-     - Not covered by a test of its own. ``delete_modify`` covers the valid-bit upset up to the overwrite.
+     - Fixed in release 1.3 (ECO 2). Each bank slice registers a way as free only when its valid bit is
+       clear and its word has even parity, so no insert or move writes over the word, and lookups of the
+       key miss with ``result_error`` high until the manager acts. Releases 1.1 and 1.2 keep the fault,
+       and the interface states the rule of each release.
+     - ``parity_free_way`` (an upset in each bank, then inserts until bucket and search are full), which
+       the testbench does not have yet (E2-5). ``delete_modify`` covers the upset up to the insert.
    * - E1-2
      - A search expands a way whose stored key is corrupted and moves the odd word into the other table,
        where the key no longer raises the error and lookups of other keys with that bucket do.
      - Medium
-     - None in ECO 1, for the reason of E1-1. The interface states that a search can move such a word.
+     - Open in release 1.3. Skipping an odd way needs its parity kept with each search record, in the
+       response register, the queue row and the record registers, and the grade has no spare flip-flop.
+       The interface states the move and its outcome (E2-1).
      - ``insert_paths`` (a search that reads a corrupted way answers as the reference model says, with no
-       result and no count)
+       result and no count), ``parity_expand`` once the testbench has it (E2-5)
    * - E1-3
      - A word with a corrupted key stays in the table after the manager inserts the key again, so lookups of
        every key of that bucket count errors until the next clear.
      - Medium
-     - None in ECO 1. The interface states that a word with odd parity stays until it is written over or
-       cleared.
-     - Not covered by a test of its own
+     - Open in release 1.3. The engine cannot tell that a word with a corrupted key belongs to the key
+       being inserted. For a cleared valid bit a combinational change would serve (E2-9), but it is not
+       part of 1.3. The interface states that the word stays until it is moved or cleared.
+     - ``parity_stays`` once the testbench has it (E2-5)
    * - E1-4
      - A stuck-at-1 bit that MBIST finds in a table bank survives the clear, and every lookup that reads the
        zeroed word then raises ``result_error`` and counts. The interface said that lookups are served
@@ -239,3 +243,108 @@ timing and four-state propagation.
      - All four give the release 1.1 rule and name the release 1.0 rule as such.
      - The reference model's own check (``python3 model/nadir_model.py --selftest``, key bit, valid bit and
        odd word beside a hit, in both releases)
+
+Review of ECO 2
+---------------
+
+ECO 2 (release 1.3) changes the free rule of the insertion engine in metal, so it was reviewed against the
+specification, the interface, the RTL patched by ECO 1 and ECO 2 and the reference model, which was being
+given the rule of release 1.3 at the time (E2-4). Seven directed cases were simulated on the patched RTL with
+Icarus (an upset on a valid, key and parity bit, in each table, a search record and move source under
+lookups in two of three cycles, an empty way, a stuck bit after the clear, deletes, modifies and
+re-inserts), and bench runs ``delete_modify``, ``insert_paths``, ``stash_full_retry``, ``lookup_line_rate``
+and ``mbist`` pass on the patched RTL at 1.0 ns. The cases that showed no fault were the valid-bit upset in
+either table, the odd word as a level-1 record and move source (it stays in a bucket of its key, and every
+lookup of the key missed with ``result_error`` high), the free flag registered from the same read as the
+parity flag, the move's target that was judged free by the expansion with no engine write in between, the
+parity-bit upset repaired by a modify and the clear after a core reset, and, read in the RTL alone, a
+stash hit beside an odd way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-1
+     - Bit 9 of the key of KA flips, and a search expands the way. The word goes to bucket ``h1`` of
+       KP = KA with bit 9 inverted, so lookups of KA miss with ``result_error`` low, and lookups of KP hit
+       with KA's action pointer and ``result_error`` high. An insert of KP answers ``exists``. A key bit is
+       104 of the 128 bits, so in release 1.3 this is the main way that a key is lost without an error.
+     - High
+     - The interface now states both outcomes. The manager must act on the first error, before a search
+       moves the word. The rest is E1-2.
+     - Review case S3 (simulated). ``parity_expand`` once the testbench has it.
+   * - E2-2
+     - An upset in an empty way makes a word with odd parity and the valid bit clear. From release 1.3 no
+       insert takes it, so it raises ``result_error`` on lookups of its bucket until the next clear, after a
+       delete and re-insert of the key beside it as well (case S4). Release 1.2 removed it at the next
+       insert that took the way. At 90% fill an upset lands about 14 times more often in an empty way than
+       in the valid bit of a stored key, and the interface sent the manager to an MBIST run for it.
+     - Medium
+     - The recovery table gives a row for errors with no key lost, which can wait for a planned clear.
+     - Review case S4 (simulated). Not covered by the testbench.
+   * - E2-3
+     - A stuck-at-1 key bit found by MBIST leaves the zeroed word odd, so release 1.3 never inserts into
+       it, but a search can expand it. The walk-back then writes an entry into the way, the insert of N
+       answers ``done``, and lookups of N miss with ``result_error`` high. The zeroed word moves to
+       another bucket and stays there. The interface said that the error lasts until the word is written
+       again, which does not clear a stuck bit.
+     - Medium
+     - The interface's MBIST section states the effect. A bank that fails MBIST is not fit for service.
+     - Review case S5 (simulated, stuck bit planted after the clear). ``mbist`` covers the lookups only.
+   * - E2-4
+     - The reference model first read had the free rule of release 1.1 alone, and for case S2 it wrote N
+       over KA's odd word with no search, where the RTL moves the word to bank 4 and writes N to bank 0.
+       Read again later, it selects the rule by release, and with release 1.3 it agrees with the RTL on
+       cases S2 and S3. The testbench's own model still takes a way as free on the valid bit alone.
+     - Medium
+     - None in the documents. The testbench's model needs the rule of release 1.3 before the new runs
+       judge placement beside an odd way.
+     - ``python3 model/nadir_model.py --selftest`` (3,452 checks, pass). The testbench's model is not
+       covered.
+   * - E2-5
+     - The testbench patch of ECO 2 is empty, so the three runs in the bench list of ECO 2 fail with "no
+       run named parity_free_way". The planted SRAM fault is a stuck bit, not an upset, so a run that lets
+       a move write over the source sees a second corrupted key, as case S5 does.
+     - High
+     - None in the documents. The runs must be written, and E1-1 and E1-2 must flip the stored bit once
+       instead of planting a stuck bit.
+     - ``parity_free_way``, ``parity_expand``, ``parity_stays``, all failing now
+   * - E2-6
+     - In the grade's layout netlist the inverted valid net that feeds each free register also drives an
+       AO21 and, in most banks, a leaf of the key-match tree (bank 0: OR5x1 ``_44632_``). An edit that
+       drives this net from the new NOR2 changes ``hit`` to key equal and (valid or odd).
+     - Medium
+     - The specification now says that only the D pin of the free register moves to the NOR2.
+     - Equivalence of ECO 2, not run in this review
+   * - E2-7
+     - The free register now waits for the 128-bit parity tree plus a NOR2 and a wire to a spare group
+       up to 14 um away. The grade's path reports list no slice register, so its slack is not known.
+     - Low
+     - None. The ECO's own timing run must report the eight free registers.
+     - Timing of ECO 2, not run in this review
+   * - E2-8
+     - The recovery table had the manager modify K with "its action pointer", but ``result_action`` can
+       carry the upset. It said that an error left after the modify belongs to another key, but after a
+       re-insert it can be K's old word (case S1), which a delete of K also leaves.
+     - Low
+     - The interface says to use the manager's own pointer and names K's old word.
+     - Review case S1 (simulated)
+   * - E2-9
+     - The specification said that cleaning a word by its key would change the answers for other keys of
+       the bucket. For a cleared valid bit it need not. With ``key_match = (rdata[VALID_BIT] | word_odd) &
+       (key equal)`` in bank_slice, the next state of the eight ``hit`` registers changes and nothing else.
+       The odd word of K then matches K, so lookups of K hit with K's pointer and ``result_error``, an
+       insert of K answers ``exists``, a modify repairs the word and a delete frees it. Other keys are
+       unchanged, except that an upset in an empty way matches the all-zero key or a key with one bit set.
+     - Medium
+     - The specification's reason is corrected. Not in release 1.3. In the netlist the key-match leaf
+       moves from the inverted valid net to the ECO 2 NOR2, with an INV and a NOR2 where the leaf is
+       elsewhere, and the parity tree then sits on the lookup compare path. A later ECO needs the timing
+       run first.
+     - Not covered. A bench must check, in each bank, the hit with error, ``exists``, repair by modify, a
+       free way after delete, key 0 against an odd empty way, and every other result unchanged.

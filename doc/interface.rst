@@ -176,7 +176,7 @@ The result is formed from all matches of the eight ways and the stash.
      - 1
      - OR of the pointers
      - 1
-   * - Any of the eight ways read has odd parity (release 1.1)
+   * - Any of the eight ways read has odd parity (release 1.1 on)
      - as above
      - as above
      - 1
@@ -203,11 +203,61 @@ formed from the matches as in the other rows. A free way written by a delete or 
 and has even parity. Reads of the insertion engine are not lookups and raise nothing. In release 1.0 only a
 matching way was checked, and a parity error on a way that does not match the key had no effect.
 
-The insertion engine does not check parity in either release. A word with odd parity stays in the table
-until a command or a move writes over it, or until the next clear. In particular, a way whose valid bit
-was cleared by an upset counts as free to the engine, so the next insert into that bucket can take it, and
-from then on the lost key misses with ``result_error`` low. A search can also move a way whose key is
-corrupted into the other table, where lookups of other keys read it.
+From release 1.3 the insertion engine never takes a way whose word has odd parity as free. An upset that
+clears the valid bit of the way that holds a key therefore leaves the word in place, and every lookup of
+the key misses with ``result_error`` high and counts in LOOKUP_ERRORS until you act (see Recovering from a
+parity error). Inserts into that bucket use its other ways, and a search treats the way as full. In
+releases 1.0 to 1.2 the engine takes any way with the valid bit clear as free, so the next insert into
+that bucket can write over the word, and from then on the lost key misses with ``result_error`` low.
+
+The engine makes no other use of parity in any release. A word with odd parity stays in the table until a
+command or a move writes over it, or until the next clear, so from release 1.3 it takes one way of its
+bucket until then. A search can move a word whose key is corrupted into the other table. It then sits in
+a bucket of the corrupted key, not of its own, so lookups of its own key miss with ``result_error`` low,
+as after an overwrite in releases 1.0 to 1.2. Lookups of the corrupted key hit with the word's action
+pointer and ``result_error`` high, an insert of that key answers ``exists``, and a delete of it removes the
+word. Act on the first error of a key, before a search moves its word.
+
+An upset in an empty way leaves a word with the valid bit clear and odd parity, which holds no key. From
+release 1.3 no insert takes it, so it raises ``result_error`` on the lookups that read its bucket until
+the next clear. In releases 1.0 to 1.2 the next insert that takes the way writes over it.
+
+Recovering from a parity error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup with ``result_error`` high and no conflicting match tells you that one of the eight words read has
+odd parity. The block does not say which word, so treat every key that you stored with either of the
+lookup's buckets (``h0`` and ``h1`` of its key) as suspect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - What the lookups of key *K* return
+     - What to do
+   * - Hit, ``result_error`` high
+     - The word of *K* or a word beside it is corrupted outside the key and the valid bit. A modify of *K*
+       with the action pointer that you stored (``result_action`` can carry the upset) writes the word
+       again with even parity and answers ``done``. If the errors stay, the odd word belongs to another
+       key of the buckets, is an empty way, or is an old word of *K* left by an upset before you inserted
+       *K* again, which a delete of *K* also leaves.
+   * - Miss, ``result_error`` high
+     - The word of *K* has a corrupted key or valid bit, or *K* is absent and another word is corrupted. A
+       delete of *K* answers ``not_found`` and changes nothing. An insert of *K* is served as for a new key
+       and, from release 1.3, never writes over the odd word. Once it answers ``done`` or ``stashed``,
+       lookups of *K* hit, with ``result_error`` high while the odd word stays.
+   * - Errors on lookups of the keys of a bucket, while every key that you stored in both buckets hits
+       with its own action pointer
+     - No entry is lost. The odd word is an empty way or an old word of a key, and you can leave it until
+       a planned clear.
+   * - Errors on the lookups of several keys of one bucket, with a key missing
+     - Start a memory BIST run (write 1 to CONTROL.mbist_start). The run ends with the clear of all banks
+       and the stash, and ``cmd_ready`` comes back about 5,400 core cycles after the start (see Memory
+       BIST). Then insert every entry again, those of the stash included. The clear is the only command
+       that removes a word whose key or valid bit is corrupted, although a search can move it.
+
+In releases 1.0 to 1.2 the insert of any key into that bucket can take a way whose valid bit an upset
+cleared. The errors then stop, with no sign of which key was lost.
 
 Command port
 ------------
@@ -295,7 +345,9 @@ Bits         Content
 127          Parity, even over the whole word (XOR of bits 126:0)
 ============ ======================================================
 
-A word with the valid bit clear is a free way. A delete and the clear write all zeros.
+A word with the valid bit clear and even parity is a free way. A delete and the clear write all zeros.
+In releases 1.0 to 1.2 the valid bit alone decides, and a word with the valid bit clear is free whatever
+its parity.
 
 Hashes
 ~~~~~~
@@ -563,9 +615,12 @@ You start a run by writing 1 to CONTROL.mbist_start. The run takes these steps:
 5. The engine clears the banks and the stash as after a reset, and lookups miss with ``result_error``
    low. After the clear ``cmd_ready`` comes back and lookups are served normally.
 
-A stuck bit that a run finds in a table bank stays after the clear. From release 1.1, if it leaves the
-zeroed word with odd parity, every lookup that reads that address raises ``result_error`` and counts in
-LOOKUP_ERRORS until the bank is replaced or the word is written again.
+A stuck bit that a run finds in a table bank stays after the clear, and no write clears it. From release
+1.1, if it leaves the zeroed word with odd parity, every lookup that reads that address raises
+``result_error`` and counts in LOOKUP_ERRORS until the bank is replaced. From release 1.3 no insert takes
+that way, but a search can still move its word to another bucket, where the word stays, and write an entry
+into the way. The stuck bit then corrupts the entry, so its insert answers ``done`` while lookups of its
+key miss with ``result_error`` high.
 
 For each macro the controller keeps a fail bit and the address of the first read in the run that returned
 a wrong word. Read the results once STATUS.mbist_busy is 0 and STATUS.mbist_done is 1. A write of
@@ -684,6 +739,10 @@ bucket or resource.
    * - Lookup of a key that is being moved
      - Every lookup hits with the key's own action pointer and ``result_error`` low, in every cycle of every
        move step, unless a word that it reads has odd parity.
+   * - Insert into a bucket that holds a word with odd parity
+     - From release 1.3 the way is not free. The insert takes another free way or searches, and a search
+       can move the odd word as if it were valid. In releases 1.0 to 1.2 the way is free if its valid bit
+       is clear, whatever its parity.
    * - Lookup of a key that is being retried from the stash
      - Every lookup hits with its action pointer and ``result_error`` low, whether the retry places the key
        or not, unless a word that it reads has odd parity.

@@ -79,6 +79,12 @@ An insert first reads both candidate buckets and compares the stash, and answers
 present. Otherwise it writes the first free way, table 0 first. Delete and modify read the same buckets and
 the stash and change the matching way or stash slot in one write.
 
+A way is free when its valid bit is clear and its word has even parity. Each bank slice registers the free
+flag in stage 3 beside the parity flag, from the same read, so the engine never writes over a word whose
+valid bit an upset cleared, and a search treats such a way as full. Releases 1.0 to 1.2 registered the
+inverted valid bit alone. Release 1.3 made the change in metal, with a two-gate term per bank built from
+the 1 GHz grade's spare cells (see "ECO 2").
+
 Bank requests
 ~~~~~~~~~~~~~
 
@@ -671,6 +677,31 @@ release 1.x's, so their power scales with the clock: 1,000 / 900 times the figur
 supply", 2.69 mW for each bank and 5.4 mW for the queue at the peak workload, and the standard cells'
 switching power scales the same way. The static IR-drop limit stays 3% per rail at 1.25 times the grade's
 peak power, 2.4% at the peak itself.
+
+ECO 2
+-----
+
+Release 1.3 is the 1 GHz grade's layout with one functional change made in metal alone: a way whose word
+has odd parity is never free to the engine (design review finding E1-1). The change is in each bank slice,
+whose free register takes ``~valid & ~parity_odd`` in place of ``~valid``. In the netlist each bank gets an
+inverter on the net that fed the free register and a NOR2 of that inverter and the slice's parity net,
+both spare cells near the free registers. Only the D pin of each free register moves to the NOR2,
+because the net that fed it also drives other logic of the slice, a leaf of the key-match tree among
+it. No cell is added, removed, resized or moved, and the fill stays.
+The netlist edit, the spare cells used and the masks that change are given in the run record of ECO 2.
+
+The other two engine findings stay open in release 1.3:
+
+- Keeping an odd way from being expanded (E1-2) needs a parity bit for each way in the engine's response
+  register and in each search-queue record, so that the search can skip it.
+- Cleaning an odd word by a delete or a re-insert of its key (E1-3) needs the engine to know the word as
+  the key's own. A word with a corrupted key no longer compares equal, and no combinational change can
+  recognise it. For a cleared valid bit, a match of ``(valid | parity_odd) & key_equal`` would let a
+  modify repair the word and a delete free it, but it changes lookup results and answers for that key and
+  puts the parity tree on the compare path, so it is left for a later release (design review E2-9).
+
+The interface document states the rule of each release and what the table manager must do after a parity
+error.
 
 Protocol model
 --------------

@@ -60,6 +60,9 @@ REJECTED = 5
 
 STATUS_NAMES = ("done", "stashed", "exists", "full", "not_found", "rejected")
 
+# Releases whose engine takes a way with odd parity as free if its valid bit is clear
+VALID_ONLY_FREE = ("1.0", "1.1", "1.2")
+
 Location = namedtuple("Location", "table bucket way")
 StashSlot = namedtuple("StashSlot", "slot")
 Move = namedtuple("Move", "source destination")
@@ -159,12 +162,15 @@ class FlowTable:
     Move(source, destination). The last write of each placement has the
     source None (the command entry) or a StashSlot (a retry). search holds
     the breadth-first search of the last placement attempt, or None.
+    release selects the free-way rule: from 1.3 a way is free only when its
+    valid bit is clear and its word has even parity.
     """
 
-    def __init__(self, stash_depth=STASH_DEPTH):
+    def __init__(self, stash_depth=STASH_DEPTH, release="1.1"):
         if not 4 <= stash_depth <= 12:
             raise ValueError("stash depth %d outside 4 to 12" % stash_depth)
         self.stash_depth = stash_depth
+        self.release = release
         self.clear()
 
     def clear(self):
@@ -296,10 +302,16 @@ class FlowTable:
 
     # Placement
 
+    def is_free(self, word):
+        entry = unpack_entry(word)
+        if self.release in VALID_ONLY_FREE:
+            return not entry.valid
+        return not entry.valid and entry.parity_ok
+
     def free_way(self, table, bucket):
         for way in range(WAYS):
             location = Location(table, bucket, way)
-            if not unpack_entry(self.read(location)).valid:
+            if self.is_free(self.read(location)):
                 return location
         return None
 
@@ -561,6 +573,62 @@ def check_errors(test):
     test.expect("empty ways", table.lookup_result(key), (True, 7, False))
 
 
+def check_free_rule(test):
+    print("free ways by release")
+    generator = random.Random(13)
+    bucket0, bucket1 = 40, 90
+    upset = 1 << VALID_BIT
+
+    # An upset clears the valid bit of the key in bank 0
+    for release, way in (("1.1", 0), ("1.2", 0), ("1.3", 1)):
+        table = FlowTable(release=release)
+        key = key_with_buckets(bucket0, bucket1, generator)
+        table.insert(key, 1)
+        table.write(Location(0, bucket0, 0), table.read(Location(0, bucket0, 0)) ^ upset)
+        newcomer = key_with_buckets(bucket0, bucket1, generator)
+        test.expect("insert beside the upset, release %s" % release, table.insert(newcomer, 2), DONE)
+        test.expect("way taken, release %s" % release, table.moves, [Move(None, Location(0, bucket0, way))])
+        test.expect("upset key, release %s" % release, table.lookup_result(key), (False, 0, way == 1))
+    test.expect("cleared word is free in 1.3", FlowTable(release="1.3").is_free(0), True)
+    test.expect("valid word is not free", FlowTable(release="1.3").is_free(pack_entry(5, 1)), False)
+
+    # The closed pair fills one way earlier in 1.3, so the eighth insert stashes
+    for release, statuses in (("1.1", [DONE] * 8), ("1.3", [DONE] * 7 + [STASHED])):
+        table = FlowTable(release=release)
+        generator = random.Random(17)
+        keys = [key_with_buckets(bucket0, bucket1, generator) for _ in range(9)]
+        table.insert(keys[0], 0)
+        table.write(Location(0, bucket0, 0), table.read(Location(0, bucket0, 0)) ^ upset)
+        test.expect("closed pair, release %s" % release, [table.insert(k, n) for n, k in enumerate(keys[1:])],
+                    statuses)
+        if release == "1.3":
+            test.expect("closed pair records, release 1.3", table.search.expanded, 168)
+
+    # A search treats the odd way as a record and moves its word to the key's other bucket
+    for release, expanded in (("1.1", None), ("1.3", 1)):
+        table = FlowTable(release=release)
+        generator = random.Random(19)
+        bucket2 = 150
+        key = key_with_buckets(bucket0, bucket2, generator)
+        table.insert(key, 7)
+        for n in range(7):
+            table.insert(key_with_buckets(bucket0, bucket1, generator), n)
+        odd = table.read(Location(0, bucket0, 0)) ^ upset
+        table.write(Location(0, bucket0, 0), odd)
+        newcomer = key_with_buckets(bucket0, bucket1, generator)
+        test.expect("insert into a full pair, release %s" % release, table.insert(newcomer, 9), DONE)
+        test.expect("records, release %s" % release, table.search and table.search.expanded, expanded)
+        if release == "1.3":
+            test.expect("odd word moved", table.read(Location(1, bucket2, 0)), odd)
+            test.expect("key still errors", table.lookup_result(key), (False, 0, True))
+            settler = key_with_buckets(bucket0, bucket2, generator)
+            test.expect("insert beside the moved word", table.insert(settler, 3), DONE)
+            test.expect("odd way passed over", table.moves, [Move(None, Location(1, bucket2, 1))])
+        else:
+            test.expect("odd way written over", table.moves, [Move(None, Location(0, bucket0, 0))])
+            test.expect("key lost silently", table.lookup_result(key), (False, 0, False))
+
+
 def check_fill(test):
     print("fill, search, stash and retry")
     generator = random.Random(2024)
@@ -641,6 +709,7 @@ def selftest():
     check_packing(test)
     check_commands(test)
     check_errors(test)
+    check_free_rule(test)
     check_fill(test)
     print("%d checks, %d failed" % (test.checks, test.failures))
     print("SELFTEST %s" % ("PASS" if test.failures == 0 else "FAIL"))

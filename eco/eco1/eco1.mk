@@ -77,7 +77,7 @@ define run_eco1
 endef
 
 $(ECO1_PNR)/eco1.key: $(ECO_ODB) FORCE
-	$(call write_key,$@,$(ECO_ODB) $(PNR_DIR)/stream.json $(PNR_DIR)/scan_chains.tsv eco/eco1/netlist.tcl eco/eco1/route.tcl \
+	$(call write_key,$@,$(ECO_ODB) $(PNR_DIR)/stream.json $(PNR_DIR)/scan_chains.tsv eco/eco1/netlist.tcl eco/eco1/route.tcl eco/route_held.tcl \
 	  flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_modes.tcl flow/eco.tcl flow/clock_report.tcl flow/stream_gds.py \
 	  flow/platform.tcl constraints/func.sdc constraints/shift.sdc)
 
