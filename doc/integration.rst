@@ -49,9 +49,10 @@ Level          Layout                                Built into                 
 1.0            ``build/nadir_emt/7_eco.odb``         ``build/handoff/``         ``views/``
 1.1 (ECO 1)    ``build/eco1/nadir_emt/7_eco.odb``    ``build/eco1/handoff/``    ``views/eco1/``
 1.2 (1 GHz)    ``build/grade1g/nadir_emt/7_eco.odb`` ``build/grade1g/handoff/`` ``views/grade1g/``
+1.3 (ECO 2)    ``build/eco2/nadir_emt/7_eco.odb``    ``build/eco2/handoff/``    ``views/eco2/``
 ============== ===================================== ========================== ==================
 
-The 1 GHz grade (1.2) is described under "The 1 GHz grade" below.
+The 1 GHz grade (1.2) is described under "The 1 GHz grade" below, and release 1.3 under "ECO 2".
 
 Release 1.1 changes only the lookup's parity rule (interface, "Lookup port"). Its ECO adds eight tie cells
 in the places of fillers and reconnects 24 pins inside the block, so nothing changes at the ports: the
@@ -444,3 +445,26 @@ Open items
 The sign-off state of the block, with every measured figure against its target, is kept in the README. If
 the README says that the block is not signed off, the views above come from the best routed database, and
 the items listed there are still open.
+
+ECO 2
+-----
+
+Release 1.3 is the grade's layout with one change in metal: a way whose word has odd parity is never free
+to the insertion engine, so an upset that clears a valid bit no longer lets an insert write over the key
+(interface, "Lookup port" and "Recovering from a parity error"). Nothing changes at the pins. The die,
+keep-out, pins, pin order, bumps, clock tree and every cell with its place are the grade's, so the LEF
+abstract and the pin table equal 1.2's. The ECO reconnects 16 of the grade's spare cells and routes 36 nets
+again; the base layers and the masks named in the run record of ECO 2 are 1.2's.
+
+What the table manager sees changes only after an upset. A key whose valid bit was cleared keeps missing
+with ``result_error`` high and counting in LOOKUP_ERRORS, where 1.2 lost it without an error at the next
+insert into its bucket. An empty way hit by an upset now keeps raising errors on lookups of its bucket
+until the next clear. The manager's recovery after a parity error (which command, which answers, and the
+memory BIST run that clears the table) is given in the interface document.
+
+The 900 MHz part can take the fix only with this layout, because release 1.1 has no spare cells. The same
+layout is judged under release 1.x's limits and constraints at 1.111 ns (``signoff/nadir_emt_eco2_900.toml``),
+with its outline, pins and bumps equal to 1.1's. A chip on the 900 MHz part takes 1.3 by exchanging the GDS,
+netlist, SPEF and views as for the grade, with its own 1.111 ns constraints; only the 1 GHz timing views are
+written.
+

@@ -502,6 +502,26 @@ pin on a leaf of the tree, which moves that leaf's skew, and a register with its
 unclocked in every mode. Spares are LVT, since a change of Vt is not a metal fix. They count in the cell
 and Vt figures.
 
+Release 1.3 (ECO 2) uses one ``INVx2`` and one ``NOR2x1`` of groups 0, 4, 8 and 12 for each of two banks,
+16 cells in all, which leaves these spares for later fixes:
+
+============ ========= ======= =======
+Cell         Placed    Used    Left
+============ ========= ======= =======
+``INVx2``    84        8       76
+``BUFx4``    42        0       42
+``NAND2x1``  84        0       84
+``NOR2x1``   84        8       76
+``AOI22x1``  42        0       42
+``OAI22x1``  42        0       42
+``XOR2x1``   42        0       42
+``HB1xp67``  84        0       84
+``TIELOx1``  42        0       42
+============ ========= ======= =======
+
+The four groups stand on the column at x = 71 um, below and above the free registers, and have no inverter
+or NOR2 left. The nearest full groups to that area are 5, 9 and 19.
+
 Power grid and supply
 ---------------------
 

@@ -50,3 +50,37 @@ nadir_emt_eco1,setup_slack_ns,0.031925
 nadir_emt_eco1,synth_cells,26033
 nadir_emt_eco1,timed_endpoints,27927
 nadir_emt_eco1,wire_length_um,370143
+nadir_emt_eco2,bench_insert_cycles,46
+nadir_emt_eco2,bench_lookups_lost,0
+nadir_emt_eco2,bench_steady_end_ns,41827.5
+nadir_emt_eco2,bench_steady_start_ns,23746.5
+nadir_emt_eco2,cell_area_um2,4492.42
+nadir_emt_eco2,core_area_um2,30737
+nadir_emt_eco2,die_area_um2,31503.1
+nadir_emt_eco2,excepted_endpoints,244
+nadir_emt_eco2,exceptions,13
+nadir_emt_eco2,hold_slack_ns,0.007251
+nadir_emt_eco2,max_delays_ns,1
+nadir_emt_eco2,period_ns,1
+nadir_emt_eco2,power_mw,41.0153
+nadir_emt_eco2,setup_slack_ns,0.015912
+nadir_emt_eco2,synth_cells,25903
+nadir_emt_eco2,timed_endpoints,27927
+nadir_emt_eco2,wire_length_um,361774
+nadir_emt_eco2_900,bench_insert_cycles,44
+nadir_emt_eco2_900,bench_lookups_lost,0
+nadir_emt_eco2_900,bench_steady_end_ns,45847.1
+nadir_emt_eco2_900,bench_steady_start_ns,26550.1
+nadir_emt_eco2_900,cell_area_um2,4492.42
+nadir_emt_eco2_900,core_area_um2,30737
+nadir_emt_eco2_900,die_area_um2,31503.1
+nadir_emt_eco2_900,excepted_endpoints,244
+nadir_emt_eco2_900,exceptions,13
+nadir_emt_eco2_900,hold_slack_ns,0.007251
+nadir_emt_eco2_900,max_delays_ns,1.111
+nadir_emt_eco2_900,period_ns,1.111
+nadir_emt_eco2_900,power_mw,37.0379
+nadir_emt_eco2_900,setup_slack_ns,0.126912
+nadir_emt_eco2_900,synth_cells,25903
+nadir_emt_eco2_900,timed_endpoints,27927
+nadir_emt_eco2_900,wire_length_um,361774

@@ -87,7 +87,7 @@ $(ECO2_PNR)/eco2.key: $(ECO2_START) FORCE
 	  eco/eco2/netlist.tcl eco/eco2/route.tcl eco/eco2/timing.tcl eco/route_held.tcl flow/eco_extract.tcl flow/eco_modes.tcl \
 	  flow/clock_report.tcl flow/stream_gds.py flow/platform.tcl $(G1_CONSTRAINTS)/func.sdc)
 
-$(ECO2_ODB): $(ECO2_PNR)/eco2.key grade1g-root
+$(ECO2_ODB): $(ECO2_PNR)/eco2.key | grade1g-root
 	@cp $(G1_PNR)/stream.json $(G1_PNR)/scan_chains.tsv $(ECO2_PNR)/
 	$(call run_eco2,eco/eco2/netlist.tcl,8_0_eco2_netlist)
 	$(call run_eco2,eco/eco2/route.tcl,8_1_eco2_route)
@@ -158,3 +158,9 @@ signoff-eco2-900: eco2 eco2-src eco2-synth
 	exit $$status
 
 signoff-derived: signoff-eco2 signoff-eco2-900
+
+# Picture of the changed nets for the run record
+.PHONY: eco2-picture
+eco2-picture: eco2
+	$(PYTHON) eco/eco2/net_map.py $(ECO2_PNR)/7_eco.def $(ECO2_PNR)/8_0_eco2_netlist_nets.txt runs/layout_eco2.png \
+	  --stream $(ECO2_PNR)/stream.json

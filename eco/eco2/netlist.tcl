@@ -43,6 +43,12 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc micron_point {inst} {
+  global dbu
+  lassign [center $inst] x y
+  return [format "%.2f %.2f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 set groups {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_(INVx2|NOR2x1)_\d+$} [$inst getName] match group type]} {
@@ -133,9 +139,8 @@ for {set bank 0} {$bank < 8} {incr bank} {
   foreach net [list $valid_n_net $odd_net $valid_net $free_net $tie_net] {
     dict set touched [$net getName] 1
   }
-  lassign [center $nor] nx ny
-  lappend changes [list $bank [$inverter getName] [$nor getName] [$valid_n_net getName] [$odd_net getName] \
-    [format %.2f [expr {abs($nx - $x) / double($dbu)}]] [format %.2f [expr {abs($ny - $y) / double($dbu)}]]]
+  lappend changes [list $bank [$inverter getName] [$nor getName] [micron_point $nor] [micron_point $free_reg] \
+    [$valid_n_net getName] [$odd_net getName]]
   note "bank $bank: [$inverter getName] and [$nor getName] on [$free_reg getName]/D"
 }
 
@@ -163,8 +168,17 @@ global_route -congestion_report_file $out_dir/${stage}_congestion.rpt
 release_held_nets $held
 
 # Store pin access
-# It runs while no net is held, as in ECO 1's route.
+# It runs while no net is held, as in ECO 1's route. The router stops with
+# DRT-1231 on a pin of a routed net that has no access point in a worker,
+# so every pin of a changed net must have one before the route.
 pin_access
+foreach net $routed_nets {
+  foreach iterm [$net getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      error "eco2_netlist: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point"
+    }
+  }
+}
 note "global route and pin access done"
 
 write_db $out_dir/$stage.odb
@@ -172,7 +186,7 @@ set channel [open $out_dir/${stage}_nets.txt w]
 puts $channel [join [lsort [lmap name [dict keys $touched] {string map {\\ ""} $name}]] "\n"]
 close $channel
 set channel [open $out_dir/${stage}_cells.tsv w]
-puts $channel "bank\tinverter\tnor2\told D net\tparity net\tdx (um)\tdy (um)"
+puts $channel "bank\tinverter\tnor2\tnor2 at (um)\tfree register at (um)\told D net\tparity net"
 foreach change $changes {
   puts $channel [join [string map {\\ ""} $change] "\t"]
 }
