@@ -200,8 +200,8 @@ timing and four-state propagation.
        clear and its word has even parity, so no insert or move writes over the word, and lookups of the
        key miss with ``result_error`` high until the manager acts. Releases 1.1 and 1.2 keep the fault,
        and the interface states the rule of each release.
-     - ``parity_free_way`` (an upset in each bank, then inserts until bucket and search are full), which
-       the testbench does not have yet (E2-5). ``delete_modify`` covers the upset up to the insert.
+     - ``stash_full_retry`` on ECO 2's patched copy (an upset in each bank, then inserts until the bucket
+       pair and the stash are full); it fails on release 1.2's RTL (``runs/015_eco2.rst``).
    * - E1-2
      - A search expands a way whose stored key is corrupted and moves the odd word into the other table,
        where the key no longer raises the error and lookups of other keys with that bucket do.
@@ -210,7 +210,7 @@ timing and four-state propagation.
        response register, the queue row and the record registers, and the grade has no spare flip-flop.
        The interface states the move and its outcome (E2-1).
      - ``insert_paths`` (a search that reads a corrupted way answers as the reference model says, with no
-       result and no count), ``parity_expand`` once the testbench has it (E2-5)
+       result and no count), and on ECO 2's patched copy its search over an odd way
    * - E1-3
      - A word with a corrupted key stays in the table after the manager inserts the key again, so lookups of
        every key of that bucket count errors until the next clear.
@@ -218,7 +218,8 @@ timing and four-state propagation.
      - Open in release 1.3. The engine cannot tell that a word with a corrupted key belongs to the key
        being inserted. For a cleared valid bit a combinational change would serve (E2-9), but it is not
        part of 1.3. The interface states that the word stays until it is moved or cleared.
-     - ``parity_stays`` once the testbench has it (E2-5)
+     - ``delete_modify`` on ECO 2's patched copy (an odd word kept through delete, re-insert and modify until
+       an MBIST run's clear)
    * - E1-4
      - A stuck-at-1 bit that MBIST finds in a table bank survives the clear, and every lookup that reads the
        zeroed word then raises ``result_error`` and counts. The interface said that lookups are served
@@ -277,7 +278,8 @@ stash hit beside an odd way.
      - High
      - The interface now states both outcomes. The manager must act on the first error, before a search
        moves the word. The rest is E1-2.
-     - Review case S3 (simulated). ``parity_expand`` once the testbench has it.
+     - Review case S3 (simulated). ``insert_paths`` on ECO 2's patched copy (key-bit upset moved by a
+       search).
    * - E2-2
      - An upset in an empty way makes a word with odd parity and the valid bit clear. From release 1.3 no
        insert takes it, so it raises ``result_error`` on lookups of its bucket until the next clear, after a
@@ -302,31 +304,32 @@ stash hit beside an odd way.
        Read again later, it selects the rule by release, and with release 1.3 it agrees with the RTL on
        cases S2 and S3. The testbench's own model still takes a way as free on the valid bit alone.
      - Medium
-     - None in the documents. The testbench's model needs the rule of release 1.3 before the new runs
-       judge placement beside an odd way.
-     - ``python3 model/nadir_model.py --selftest`` (3,452 checks, pass). The testbench's model is not
-       covered.
+     - ECO 2's testbench patch gives the testbench's model the rule of release 1.3.
+     - ``python3 model/nadir_model.py --selftest`` (3,452 checks, pass), and every run of ECO 2's bench,
+       which judges placement by the testbench's model.
    * - E2-5
      - The testbench patch of ECO 2 is empty, so the three runs in the bench list of ECO 2 fail with "no
        run named parity_free_way". The planted SRAM fault is a stuck bit, not an upset, so a run that lets
        a move write over the source sees a second corrupted key, as case S5 does.
      - High
-     - None in the documents. The runs must be written, and E1-1 and E1-2 must flip the stored bit once
-       instead of planting a stuck bit.
-     - ``parity_free_way``, ``parity_expand``, ``parity_stays``, all failing now
+     - ECO 2's testbench patch adds the cases inside the runs ``stash_full_retry``, ``insert_paths`` and
+       ``delete_modify``, since the bench may have no more than twelve runs. The bench may not reach inside
+       the design, so an upset is a planted stuck bit that the bench takes away once the engine writes the
+       word.
+     - The three runs, passing on ECO 2's patched copy at 1.0 and 1.111 ns and failing on release 1.2's RTL
    * - E2-6
      - In the grade's layout netlist the inverted valid net that feeds each free register also drives an
        AO21 and, in most banks, a leaf of the key-match tree (bank 0: OR5x1 ``_44632_``). An edit that
        drives this net from the new NOR2 changes ``hit`` to key equal and (valid or odd).
      - Medium
      - The specification now says that only the D pin of the free register moves to the NOR2.
-     - Equivalence of ECO 2, not run in this review
+     - Equivalence of the ECO 2 layout with the synthesis of the patched RTL (``e2_record``, pass)
    * - E2-7
      - The free register now waits for the 128-bit parity tree plus a NOR2 and a wire to a spare group
        up to 14 um away. The grade's path reports list no slice register, so its slack is not known.
      - Low
-     - None. The ECO's own timing run must report the eight free registers.
-     - Timing of ECO 2, not run in this review
+     - None. The free registers keep at least 301.7 ps of setup at SS after the change.
+     - ECO 2's timing of the changed endpoints (``runs/015_eco2.rst``)
    * - E2-8
      - The recovery table had the manager modify K with "its action pointer", but ``result_action`` can
        carry the upset. It said that an error left after the modify belongs to another key, but after a

@@ -109,6 +109,7 @@ $(ECO2_ODB): $(ECO2_PNR)/eco2.key | grade1g-root
 ECO2_HANDOFF := $(ECO2_DIR)/handoff
 
 eco2-handoff: $(ECO2_HANDOFF)/views.done
+handoff: eco2-handoff
 
 $(ECO2_HANDOFF)/handoff.key: $(ECO2_ODB) FORCE
 	$(call write_key,$@,$(ECO2_ODB) $(ECO2_PNR)/7_eco.gds $(ECO2_PNR)/scan_chains.tsv flow/handoff.tcl flow/handoff_timing.tcl \

@@ -64,7 +64,8 @@ the record check's 2%. Release 1.2 figures come from the grade's layout as `make
 clean clone with an empty build folder (run `signoff_r7`), judged by `signoff run --record` (run `g1_record`)
 and by `signoff_r7` itself within the record check's 2%. Release 1.3 figures come from the ECO 2 layout judged
 by `signoff run --record` at both clocks (runs `e2_record` and `e2_900_record`; the 1 GHz figure first, the
-900 MHz one after it where they differ) and by the record runs themselves; its own checks have not yet run. Bench figures come from the same runs; the grade's and 1.3's benches run at 1.0 ns.
+900 MHz one after it where they differ) and by the record runs themselves, and its own-check figures from the own checks on that layout (run
+`e2_own`). Bench figures come from the same runs; the grade's and 1.3's benches run at 1.0 ns.
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | Release 1.2 (1 GHz grade) | Release 1.3 (ECO 2), 1 GHz / 900 MHz | Run |
 |---|---|---|---|---|---|---|
@@ -77,16 +78,16 @@ by `signoff run --record` at both clocks (runs `e2_record` and `e2_900_record`; 
 | Lookups lost | 0 | 0 | 0 | 0 | 0 | bench `sustained` |
 | Outline | 53% utilization, aspect at most 1.25, die at most 31,503.1 um2 | 52.3% routed; die 160.272 x 196.560 um (31,503.1 um2), core 158.112 x 194.400 um, aspect 1.23 | as 1.0, 52.3% routed; frozen check: 0 changes to ports, pins, pin order, outline, clock tree, placement | release 1.1's die and core, 52.5% routed; frozen check: 0 changes to ports, pins, pin order, outline | the grade's die and core; frozen check against 1.2: 0 changes to ports, pins, pin order, outline, clock tree, base layers | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | Keep-out | 24 x 24 um at the northeast corner | hard blockage on every layer, free in the LEF abstract | as 1.0; abstract equal to 1.0's | as 1.1; abstract and pin table equal to 1.1's | as 1.2; abstract and pin table equal to 1.2's | signoff_r4; eco1_r2; signoff_r7, own check `lef-abstract`; e2_record |
-| Vt mix | SLVT at most 28% of cells | 0.1% | 0.1% | 0.4% (111 cells): 0.0% after placement and the tree, 0.1% after routing, 78 cells in the ECO round | own check not yet run | own check `vt-mix` |
-| Scan | 16 balanced chains | 16 chains of 250 to 251 flops, 3 lockup latches; shift simulated through every chain | as 1.0, shift simulated through every chain | as 1.0, spare cells outside the chains; shift simulated through every chain | own check not yet run | own check `scan-shift` |
-| Static IR drop at 1.25 x peak | 3% per rail | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV); maps in `runs/ir_map_*.png` | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV) | VDD 1.66%, VSS 1.87% (1.49% at peak, 10.5 mV) | at peak VDD 1.33%, VSS 1.50% (1.20% and 1.35% at 900 MHz); own check at 1.25 x peak not yet run | signoff_r4; eco1_r2; signoff_r7, own check `ir-map`; e2_record |
+| Vt mix | SLVT at most 28% of cells | 0.1% | 0.1% | 0.4% (111 cells): 0.0% after placement and the tree, 0.1% after routing, 78 cells in the ECO round | 0.4% (111 cells), none swapped | own check `vt-mix`; e2_own |
+| Scan | 16 balanced chains | 16 chains of 250 to 251 flops, 3 lockup latches; shift simulated through every chain | as 1.0, shift simulated through every chain | as 1.0, spare cells outside the chains; shift simulated through every chain | as 1.2, shift simulated through every chain | own check `scan-shift`; e2_own |
+| Static IR drop at 1.25 x peak | 3% per rail | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV); maps in `runs/ir_map_*.png` | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV) | VDD 1.66%, VSS 1.87% (1.49% at peak, 10.5 mV) | VDD 1.66%, VSS 1.87% (1.33% / 1.50% at peak); at 900 MHz 1.20% / 1.35% at peak | signoff_r4; eco1_r2; signoff_r7, own check `ir-map`; e2_record |
 | Power at the sustained run | estimate | 37.1 mW, of which macros 27.8 mW | 37.1 mW, of which macros 27.8 mW | 41.0 mW at 1 GHz, of which macros 30.8 mW | 41.0 mW at 1 GHz, 37.0 mW at 900 MHz | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_record |
 | Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | DRC, LVS, router | clean | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_record |
 | Data slew, capacitance, fanout | Liberty's limits | no violation | no violation | no violation | no violation | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | Clock pin slew at TT | 60 ps | 41.4 ps | 41.4 ps | 35.4 ps | 35.4 ps | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | Buffer at every port | all switching ports | every port | every port | every port | every port | signoff_r4; eco1_r2; signoff_r7; e2_record |
-| Macro clock lead at FF | banks at least 45 ps, queue at least 20 ps | banks 70.0 ps and more, queue 32.9 ps (write clock) and 41.2 ps (read clock) | as 1.0 (clock tree frozen), own check passes | banks 45.6 to 77.5 ps, queue 35.6 ps (write clock) and 50.6 ps (read clock) | clock tree frozen; own check not yet run | own check `clock-trees` |
+| Macro clock lead at FF | banks at least 45 ps, queue at least 20 ps | banks 70.0 ps and more, queue 32.9 ps (write clock) and 41.2 ps (read clock) | as 1.0 (clock tree frozen), own check passes | banks 45.6 to 77.5 ps, queue 35.6 ps (write clock) and 50.6 ps (read clock) | as 1.2 (clock tree frozen): banks 45.6 to 77.5 ps, queue 35.6 / 50.6 ps | own check `clock-trees` |
 | MBIST on the final netlist | passes | gate-level `mbist` run passes, with a stuck bit planted in each of the nine macros in turn (banks 0 to 7, then the queue) and reported by the controller | gate-level `mbist` run passes, with the same nine planted faults | gate-level `mbist` run passes at 1.0 ns with the same nine planted faults | gate-level `mbist` run passes at 1.0 and 1.111 ns with the same nine planted faults | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_record |
 | Cell count | at most 52,000 | 23,597 logic cells at STASH_DEPTH 12 | 23,785 logic cells in the synthesis of the patched RTL; layout: release 1.0's cells and 8 tie cells | 23,785 logic cells, release 1.1's netlist byte for byte; 30,457 placed cells, 546 of them spares | 23,686 logic cells in the synthesis of the patched RTL; layout: the grade's 30,457 cells, 16 spares reconnected | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | Parity of every word a lookup reads (1.1) | specified rule | n/a | every case passes; the cases in which the rules differ fail on 1.0's RTL | as 1.1, bench at 1.0 ns | as 1.1, bench at 1.0 ns | bench `delete_modify`, `lookup_line_rate`, `insert_paths`, `mbist` |
@@ -108,21 +109,24 @@ Python 3 and, for `make model`, rumur from Debian and Verilator. The ASAP7 platf
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of ECO 1, `--only lock,design,bench` on the 1 GHz grade (its bench at 1.0 ns; its RTL is 1.1's), the flow through placement of release 1.0 and of the grade, `signoff run --early` on each placed database and the floorplan and scan check on each. `.ci/run` calls it. |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of ECO 1 and ECO 2 (ECO 2's at 1.0 ns), `--only lock,design,bench` on the 1 GHz grade (its bench at 1.0 ns; its RTL is 1.1's), the flow through placement of release 1.0 and of the grade, `signoff run --early` on each placed database and the floorplan and scan check on each. `.ci/run` calls it. |
 | `make bench` | The twelve testbench runs in Verilator |
 | `make model` | The Murphi models of the move sequence and the move step search on the RTL (rumur and Verilator, outside CI) |
 | `make synth`, `make place`, `make route`, `make finish` | The flow stage by stage, each saving a database under `build/nadir_emt/` |
 | `make eco` | The ECO round on the finished layout: delay cells where hold in either mode is under 10 ps, a reroute of their nets and their neighbours' alone, then a swap of LVT cells to SLVT on setup paths and slow nets (`runs/008_eco_reroute.rst`); sign-off judges its layout |
 | `make congestion` | The global-route congestion map of the clock-tree database |
-| `make signoff` | Every release level: the layouts of release 1.0 and of the grade side by side, then `make signoff-release` (the hand-off views, the sign-off command, the own checks (Vt mix, clock trees, scan shift, IR map, LEF abstract, timing models against sign-off), `make handoff-ir` and the four-state check on the final netlist) beside `make signoff-grade1g` (the same on the grade), then `make signoff-eco1`, the same on the ECO 1 layout |
+| `make signoff` | Every release level: the layouts of release 1.0 and of the grade side by side, then `make signoff-release` (the hand-off views, the sign-off command, the own checks (Vt mix, clock trees, scan shift, IR map, LEF abstract, timing models against sign-off), `make handoff-ir` and the four-state check on the final netlist) beside `make signoff-grade1g` (the same on the grade), then the levels derived from those layouts two at a time: `make signoff-eco1`, the same on the ECO 1 layout, and `make signoff-eco2` and `make signoff-eco2-900` |
 | `make eco1` | ECO 1 on the layout of release 1.0: patches the RTL and testbench into `build/eco1/src`, edits the netlist and places its cells without moving any other, routes the changed nets alone, then the release's extraction, Vt swap and streaming (`runs/013_eco1.rst`) |
 | `make eco1-handoff` | The hand-off views of the ECO 1 layout under `build/eco1/handoff/`, committed under `views/eco1/` |
+| `make eco2` | ECO 2 on the grade's layout: patches the RTL and testbench into `build/eco2/src` after ECO 1's patches, reconnects an inverter and a NOR2 of the nearest spare group to each bank's free register, routes the 36 changed nets with every other net held, extracts, times the changed endpoints before and after, and streams the GDS (`runs/015_eco2.rst`) |
+| `make eco2-handoff`, `make eco2-picture` | The hand-off views of ECO 2 under `build/eco2/handoff/`, committed under `views/eco2/`; the picture of the changed nets, `runs/layout_eco2.png` |
+| `make signoff-eco2`, `make signoff-eco2-900` | ECO 2 judged at 1 GHz with the own checks, the IR hand-off and the four-state check, and at 900 MHz under release 1.x's limits with the Vt, clock-tree, scan and IR own checks |
 | `make power-sources` | Writes the bump feed points that sign-off reads, after the die or bump plan moved |
 | `make grade1g-gap` | Times release 1.1's layout under the grade's constraints and sorts the setup endpoints under +50 ps by class (`runs/014_grade_1ghz.rst`) |
 | `make grade1g-place`, `make grade1g-cts`, `make grade1g-route`, `make grade1g` | The grade's flow through placement, the clock tree, routing, and its ECO round, in `build/grade1g/root` with the release's stage scripts, the grade's constraints and `grade1g/settings.mk`; databases under `build/grade1g/nadir_emt/` |
 | `make grade1g-handoff` | The grade's hand-off views under `build/grade1g/handoff/`, committed under `views/grade1g/` |
 | `make grade1g-paths RUN=name` | The grade's worst setup path of each mode at SS and worst hold path at FF to `runs/paths_1ghz.txt` |
-| `make handoff` | The hand-off views of all three levels, under `build/handoff/`, `build/eco1/handoff/` and `build/grade1g/handoff/`: GDS, LEF abstract with the keep-out free, Liberty at the slow and fast corners, netlist without physical-only cells, SPEF, one stand-alone SDC per mode, pin table, clock insertion delays and scan chain order. The abstract, the Liberty views and the pin table are committed under `views/`, `views/eco1/` and `views/grade1g/`, and sign-off compares them with the ones just built |
+| `make handoff` | The hand-off views of all four levels, under `build/handoff/`, `build/eco1/handoff/`, `build/grade1g/handoff/` and `build/eco2/handoff/`: GDS, LEF abstract with the keep-out free, Liberty at the slow and fast corners, netlist without physical-only cells, SPEF, one stand-alone SDC per mode, pin table, clock insertion delays and scan chain order. The abstract, the Liberty views and the pin table are committed under `views/`, `views/eco1/`, `views/grade1g/` and `views/eco2/`, and sign-off compares them with the ones just built |
 | `make handoff-ir` | Copies the IR map at 1.25 times peak into `build/handoff/ir/` after a sign-off run |
 | `make paths` | Writes the worst setup path of each mode at SS and the worst hold path at FF of a sign-off run to `runs/paths.txt` |
 
@@ -141,8 +145,8 @@ folder.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configuration, the locked limits, the bump feed points and the list of open items |
 | `doc/` | Specification, interface, design review, integration notes |
-| `views/` | The committed hand-off views of release 1.0 (generated by `make handoff`), under `views/eco1/` of release 1.1 (`make eco1-handoff`) and under `views/grade1g/` of the 1 GHz grade (`make grade1g-handoff`) |
-| `eco/` | ECO 1: the RTL and testbench patches, the netlist edit and the route of the changed nets, and its make rules |
+| `views/` | The committed hand-off views of release 1.0 (generated by `make handoff`), under `views/eco1/` of release 1.1 (`make eco1-handoff`), under `views/grade1g/` of the 1 GHz grade (`make grade1g-handoff`) and under `views/eco2/` of release 1.3 (`make eco2-handoff`) |
+| `eco/` | ECO 1 and ECO 2, each with its RTL and testbench patches, netlist edit, route of the changed nets and make rules; the route with every other net held, which both share |
 | `grade1g/` | The 1 GHz grade: its stage settings, make rules, the writers of its design description and constraints, the spare cells, the gap study and the leakage and Liberty comparisons |
 | `runs/` | Table of runs, a record of each run that decided something, pictures and report excerpts |
 
@@ -188,6 +192,28 @@ threads a run, with the layouts of release 1.0 and of the grade side by side; SI
 every own check and the four-state check passing, release 1.0's and ECO 1's layouts byte for byte those
 they were released with), and the release bars (`release_1_2`).
 
+Closed in release 1.3 (ECO 2): the free rule of release 1.3 in the interface, the specification and the
+reference model beside 1.1's, with the table manager's recovery after a parity error; its review (E2-1 to
+E2-9 in `doc/design_review.rst`); the RTL and testbench patches, whose new cases run inside three of the
+twelve runs and fail on release 1.2's RTL (coverage 99.8% of lines and 98.9% of branches, mutants 29 of 30
+and 19 of 20 caught, the mutant on the new parity term among them); the metal-only edit by script, 16 spare
+cells reconnected and 36 nets routed in 5.5 minutes with every other net held and no cell added, removed,
+resized or moved; the cause of the release round's DRT-1231 stop and a pin-access check before ECO 2's
+route; sign-off at 1 GHz and at 900 MHz with the frozen table against release 1.2 (ports, pins, pin order,
+outline, clock tree, base layers and V7 to the pad layer unchanged); its hand-off views (abstract and pin
+table equal to 1.2's).
+
+Open after release 1.3: E1-2 and E1-3 stay open, because skipping an odd way in a search or cleaning it by
+a command needs flip-flops that the spare cells do not have; the combinational half of E1-3 for a cleared
+valid bit (E2-9) changes lookup results and puts the parity tree on the compare path, and is left for a
+later release. An upset in an empty way now raises `result_error` on lookups of its bucket until the next
+clear, where release 1.2 removed it at the next insert into that way (E2-2); the recovery table says that it
+can wait for a planned clear. The new cases plant a stuck bit that the bench takes away once the engine
+writes the word, because the bench may not reach inside the design, and the upset of an empty way has no
+bench case. Only the 1 GHz timing views are written; the 900 MHz level is judged without views of its own.
+Every mask from M1 to M7 and V1 to V6 changes, because the changed nets were routed again whole and their
+old wires ran up to M7.
+
 Nothing is open in `signoff/pending`.
 
 Known weaknesses: two mutants survive (a reset term in a ring node clock-gate enable, reachable only by a
@@ -206,12 +232,13 @@ that an integrator holds back. The MBIST end is taken at the ports from the firs
 through after the run, not from a STATUS read in that cycle.
 
 Weaknesses of the 1 GHz grade: the release's ECO round, with its 10 ps hold margin, stopped on the grade's
-first layout after 27 minutes of rerouting 1,450 nets (DRT-1231, a scan-enable pin of an untouched flop left
-without an access point); the grade sets a 5 ps margin, under which no endpoint lies, so its round adds no
-cell, and the reroute's handling of DRT-1231 is not fixed. Bank 5's clock leads its registers by 45.6 ps at
+first layout after 27 minutes of rerouting 1,450 nets (DRT-1231 on a scan-enable pin of an untouched flop).
+The cause is a cut end of that net's own wire on the pin, outside its access points, at a worker-tile edge
+that the router's pass 2 set up because of markers nearby (`runs/015_eco2.rst`). The grade sets a 5 ps
+margin, under which no endpoint lies, so its round adds no cell; the release round's route still rips up
+untouched nets and can meet the same stop, and was not changed. Bank 5's clock leads its registers by 45.6 ps at
 FF, 0.6 ps above the 45 ps that its input hold needs. The ring inputs hold by +7.5 ps at FF and the command
-inputs meet setup by +47.7 ps at SS in sign-off, the tightest ports. The scan-input hold of the grade was
-not read apart from the shift mode's worst hold over every endpoint. No metal-only change has been made
-with the spare cells yet, so their use is planned, not shown. The sustained run counts 46 cycles an insert
+inputs meet setup by +47.7 ps at SS in sign-off, the tightest ports. The scan-input hold of the grade,
+read from its sign-off reports, is +68.8 / +52.0 / +39.5 ps at SS / TT / FF (`signoff_r7`). The sustained run counts 46 cycles an insert
 at 1.0 ns against 44 at 1.111 ns, reasoned to come from its ring accesses and reset lasting fixed times in
 ns, and not traced.
