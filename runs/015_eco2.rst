@@ -125,7 +125,7 @@ Design, func                +17.1       +7.2        +15.9       +7.3
 Sign-off
 --------
 
-``signoff run --record`` on the ECO 2 layout at each clock (runs ``e2_record`` and ``e2_900_record``, out
+``signoff run --record`` on the ECO 2 layout at each clock (runs ``e2_record`` and ``e2_900_rec``, out
 ``build/signoff/nadir_emt_eco2_record`` and ``nadir_emt_eco2_900_record``)::
 
     PASS  frozen       12 of 12 items passed
@@ -153,7 +153,60 @@ grade's (+7.2 ps then). Both are in ``runs/paths_eco2.txt`` in full. The abstrac
 ``make eco2-handoff`` equal 1.2's byte for byte. The Liberty views are written again from the new
 extraction and differ from 1.2's in the values of some arcs (996 changed lines in the slow view).
 
-``make signoff`` of every level from a clean checkout has not yet run on this layout.
+The release bars, ``signoff run signoff/nadir_emt_eco2.toml --release --out build/signoff/release_1_3`` on the
+same layout (run ``release_1_3``, 1,365 s at 4 jobs beside other work)::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS nadir_emt_eco2: 31 passed; not applicable: antenna, levels, faults
+
+``make signoff`` of every level
+-------------------------------
+
+Run ``signoff_r8`` was ``make signoff`` in a clean clone with an empty build folder, started at 7df9dba
+and moved forward before each of its three steps read the new files: to cc9fae7 before the second (release
+1.0 and the grade judged) and to 5c07997 before the third (ECO 1, ECO 2 and ECO 2 at 900 MHz). No input of
+a layout stage changed on the way. It took 10,850 s at 8 threads a job, two jobs at a time. Stage times:
+
+========================= ============ ============= ==============================================
+Stage                     Release 1.0  1 GHz grade   Notes
+========================= ============ ============= ==============================================
+Synthesis                 20 s         19 s
+Floorplan, power grid     8 s, 39 s    8 s, 38 s
+Placement                 119 s        120 s
+Clock tree, shift repair  153 s, 33 s  134 s, 33 s
+Routing                   3,280 s      2,890 s       side by side
+Finishing                 70 s         66 s
+ECO round                 2,150 s      53 s          release: the second attempt, see below
+ECO 1 layout              300 s                      on release 1.0's layout
+ECO 2 layout                           305 s         edit 98 s, route 186 s, extraction 21 s
+========================= ============ ============= ==============================================
+
+The release's ECO round was killed once by the kernel's out-of-memory killer in its reroute's first
+optimization pass (``Killed ... flow/eco_reroute.tcl``, make's ``Error 137``), while the record runs and a
+router study of this ECO shared the machine. The next step of the same ``make signoff`` needed that layout
+and built the round again from its inputs, so every level was built and judged, but the first step's
+failure leaves the command's exit status at 1. Every level then passed::
+
+    SIGNOFF PASS nadir_emt: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS nadir_emt_1ghz: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS nadir_emt_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS nadir_emt_eco2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS nadir_emt_eco2_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``own-checks: PASS`` and ``XCHECK PASS`` on release 1.0, ECO 1, the grade and ECO 2, and the Vt,
+clock-tree, scan and IR own checks passing on ECO 2 at 900 MHz (IR at 1.25 times peak 1.50% VDD and 1.69%
+VSS at 900 MHz, 1.66% and 1.87% at 1 GHz). The record check of every level passed against
+``runs/signoff.csv``.
+
+The earlier levels came out as released. The DEF of each final layout equals the one built before this
+ECO, byte for byte: release 1.0's (``build/nadir_emt/7_eco.def``, also equal to the release build's),
+ECO 1's, the grade's and ECO 2's own build of ``e2_layout``. ECO 1's layout was built in the second step,
+for the grade's frozen check, and again in the third, because its content key changed between the two;
+which input changed was not traced. The OpenROAD databases from the global route on
+differ in bytes between builds while their DEF and the placement database are equal, so the DEF is the
+comparison. The committed views of every level are unchanged (no file under ``views/``, ``views/eco1/``
+or ``views/grade1g/`` changed since release 1.2), and each level's ``rebuilt`` check compared them with the
+views that the run wrote.
 
 Tests
 -----

@@ -44,6 +44,11 @@ g1_so_r1    5043774  sign-off     +17.1    0        +7.2      0         0       
 g1_record   f9b4496~ sign-off     +17.1    0        +7.2      0         0       4,492      014_grade_1ghz.rst
 signoff_r7  f9b4496  sign-off     +17.1    0        +7.2      0         0       4,492      014_grade_1ghz.rst
 release_1_2 f9b4496  release bars +17.1    0        +7.2      0         0       4,492      014_grade_1ghz.rst
+e2_layout   cc9fae7  ECO 2 route  +15.9    0        +7.3      n/a       0       not read   015_eco2.rst
+e2_record   cc9fae7~ sign-off     +15.9    0        +7.3      0         0       4,492      015_eco2.rst
+e2_900_rec  cc9fae7~ sign-off 900 +126.9   0        +7.3      0         0       4,492      015_eco2.rst
+signoff_r8  5c07997  sign-off     +15.9    0        +7.3      0         0       4,492      015_eco2.rst
+release_1_3 5c07997  release bars +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
 ``db4a702~`` marks runs made on the working tree just before that commit, with ``STASH_DEPTH`` at 8. The
@@ -80,3 +85,14 @@ with an empty build folder, moved to f9b4496 (the record row alone) before the g
 ``g1_record`` is ``signoff run --record`` on its grade layout, and ``release_1_2`` the release run on it. The
 row of ``signoff_r7`` gives the grade's figures; its release 1.0 and ECO 1 figures equal ``signoff_r4``'s
 and ``eco1_r2``'s.
+
+The rows from ``e2_layout`` on are release 1.3's, ECO 2 on the grade's layout. ``e2_layout`` is ``make eco2``
+(the flow's extraction, func mode; the router column is the route's own count), ``e2_record`` and
+``e2_900_rec`` are ``signoff run --record`` on that layout at 1.000 ns and at 1.111 ns under release 1.x's
+limits (``nadir_emt_eco2_900``), made on the working tree before cc9fae7, which adds only their records and
+the pin-access check, with which ``make eco2`` wrote the same layout byte for byte. ``e2_bench`` is
+``signoff run --only lock,design,bench`` on ECO 2's patched copy at 1.0 ns, and ``e2_own`` the own checks of
+``make signoff-eco2`` on the same layout and ``e2_record``'s output. ``signoff_r8`` is
+``make signoff`` of all five configurations in a clean clone with an empty build folder, moved from 7df9dba
+to cc9fae7 and 5c07997 before its second and third steps; its row gives ECO 2's figures at 1 GHz, and the
+figures of the other levels equal their release runs'.

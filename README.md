@@ -35,14 +35,19 @@ grade meets 1.000 ns with +17.1 ps of setup at SS and +7.2 ps of hold at FF, wit
 drop of 1.66% (VDD) and 1.87% (VSS) at 1.25 times its peak power of 41.0 mW, and 23,785 logic cells
 (30,457 placed, 546 of them spares). The RTL is release 1.1's, unchanged.
 
-**Release 1.3**, not yet declared, is ECO 2 on the grade's layout, in which a way whose word has odd parity is
+**Release 1.3** is commit 5c07997: ECO 2 on the grade's layout, in which a way whose word has odd parity is
 never free to the insertion engine, so an upset that clears a valid bit no longer lets an insert write over
 the key (design review E1-1). The RTL and testbench changes are patches in `eco/eco2/` applied after ECO 1's,
 and the change is made in metal alone: an inverter and a NOR2 from the spare cells for each bank, 36 nets
 routed again with every other net held, and no cell added, removed, resized or moved
 (`runs/015_eco2.rst`). The same layout is signed off at 1 GHz (`signoff/nadir_emt_eco2.toml`) and under
 release 1.x's limits at 900 MHz (`signoff/nadir_emt_eco2_900.toml`), so release 1.3 serves both parts.
-`signoff run --record` gave SIGNOFF PASS at both clocks (runs `e2_record` and `e2_900_record`); `make signoff` of every level from a clean checkout and the release bars have not yet run on it. E1-2 and E1-3 stay open (see Status).
+`make signoff` in a clean clone with an empty build folder built and judged all five configurations (run
+`signoff_r8`: SIGNOFF PASS at each, with every own check and the four-state check passing), and
+`signoff run signoff/nadir_emt_eco2.toml --release` gave SIGNOFF PASS (run `release_1_3`). In
+`signoff_r8` the release's ECO round was killed once by the out-of-memory killer while other jobs shared
+the machine; the run's next step built it again, but its exit status is 1 (`runs/015_eco2.rst`). E1-2
+and E1-3 stay open (see Status).
 
 ## Releases
 
@@ -51,7 +56,7 @@ release 1.x's limits at 900 MHz (`signoff/nadir_emt_eco2_900.toml`), so release 
 | 1.0 | 01662ce | The signed-off block | `make signoff` (`signoff_r5`) and `--release` (`release_1_0`): SIGNOFF PASS |
 | 1.1 | c936e5f | ECO 1: parity of every word a lookup reads sets `result_error` and counts in LOOKUP_ERRORS | `make signoff` (`signoff_r6`) and `--release` (`release_1_1`): SIGNOFF PASS |
 | 1.2 | f9b4496 | The 1 GHz grade: release 1.1 at a 1.000 ns core clock in the same outline and pins, with spare cells | `make signoff` of all three levels (`signoff_r7`) and `--release` (`release_1_2`): SIGNOFF PASS |
-| 1.3 | not yet declared | ECO 2 in metal on the grade's layout: a way with odd parity is never free; signed off at 1 GHz and at 900 MHz | `--record` at both clocks (`e2_record`, `e2_900_record`): SIGNOFF PASS; `make signoff` and `--release` not yet run |
+| 1.3 | 5c07997 | ECO 2 in metal on the grade's layout: a way with odd parity is never free; signed off at 1 GHz and at 900 MHz | `make signoff` of all five configurations (`signoff_r8`) and `--release` (`release_1_3`): SIGNOFF PASS |
 
 ## Targets and results
 
@@ -63,15 +68,15 @@ layout in sign-off run `eco1_r2` (`signoff run --record` on that layout), which 
 the record check's 2%. Release 1.2 figures come from the grade's layout as `make signoff` built it from a
 clean clone with an empty build folder (run `signoff_r7`), judged by `signoff run --record` (run `g1_record`)
 and by `signoff_r7` itself within the record check's 2%. Release 1.3 figures come from the ECO 2 layout judged
-by `signoff run --record` at both clocks (runs `e2_record` and `e2_900_record`; the 1 GHz figure first, the
-900 MHz one after it where they differ) and by the record runs themselves, and its own-check figures from the own checks on that layout (run
-`e2_own`). Bench figures come from the same runs; the grade's and 1.3's benches run at 1.0 ns.
+by `signoff run --record` at both clocks (runs `e2_record` and `e2_900_rec`; the 1 GHz figure first, the
+900 MHz one after it where they differ) and by `signoff_r8` within the record check's 2%, and its own-check figures from the own checks on that
+layout (run `e2_own`, repeated in `signoff_r8` with the same figures). Bench figures come from the same runs; the grade's and 1.3's benches run at 1.0 ns.
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | Release 1.2 (1 GHz grade) | Release 1.3 (ECO 2), 1 GHz / 900 MHz | Run |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 1.111 ns (1.2: 1.000 ns), WNS at least 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | 1.000 ns: +17.1 ps func, +17.1 ps mbist, +924.1 ps shift; TNS 0 | 1.000 ns: +15.9 ps func, +15.9 ps mbist, +924.1 ps shift; 1.111 ns: +126.9, +126.9, +1,035.1 ps; TNS 0 | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_record |
-| Setup at TT / FF (func) | at least 0 | +249.3 / +299.9 ps | +249.1 / +299.9 ps | +142.8 / +194.2 ps | +142.3 / +194.3 ps; 1.111 ns: +253.3 / +305.2 ps | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_record |
-| Hold, every mode, SS / TT / FF | at least 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | +23.1 / +16.5 / +7.2 ps, TNS 0 | +23.1 / +16.5 / +7.3 ps, TNS 0, at both clocks | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_record |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 1.111 ns (1.2: 1.000 ns), WNS at least 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | +31.9 ps func, +31.9 ps mbist, +1,024.0 ps shift; TNS 0 | 1.000 ns: +17.1 ps func, +17.1 ps mbist, +924.1 ps shift; TNS 0 | 1.000 ns: +15.9 ps func, +15.9 ps mbist, +924.1 ps shift; 1.111 ns: +126.9, +126.9, +1,035.1 ps; TNS 0 | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_rec |
+| Setup at TT / FF (func) | at least 0 | +249.3 / +299.9 ps | +249.1 / +299.9 ps | +142.8 / +194.2 ps | +142.3 / +194.3 ps; 1.111 ns: +253.3 / +305.2 ps | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_rec |
+| Hold, every mode, SS / TT / FF | at least 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | +16.7 / +16.5 / +9.5 ps, TNS 0 | +23.1 / +16.5 / +7.2 ps, TNS 0 | +23.1 / +16.5 / +7.3 ps, TNS 0, at both clocks | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_rec |
 | Hold at the scan inputs, shift, SS / TT / FF | at least 0 | +59.0 / +44.9 / +37.5 ps | unchanged: the ECO touches no scan-input net | +68.8 / +52.0 / +39.5 ps | +68.5 / +52.0 / +39.5 ps | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | Lookup latency | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench `lookup_line_rate` |
 | Insert throughput at 90% fill, lookups at line rate | at most 112 cycles an insert | 44 | 44 | 46 | 46 / 44 | bench `sustained` |
@@ -80,15 +85,15 @@ by `signoff run --record` at both clocks (runs `e2_record` and `e2_900_record`; 
 | Keep-out | 24 x 24 um at the northeast corner | hard blockage on every layer, free in the LEF abstract | as 1.0; abstract equal to 1.0's | as 1.1; abstract and pin table equal to 1.1's | as 1.2; abstract and pin table equal to 1.2's | signoff_r4; eco1_r2; signoff_r7, own check `lef-abstract`; e2_record |
 | Vt mix | SLVT at most 28% of cells | 0.1% | 0.1% | 0.4% (111 cells): 0.0% after placement and the tree, 0.1% after routing, 78 cells in the ECO round | 0.4% (111 cells), none swapped | own check `vt-mix`; e2_own |
 | Scan | 16 balanced chains | 16 chains of 250 to 251 flops, 3 lockup latches; shift simulated through every chain | as 1.0, shift simulated through every chain | as 1.0, spare cells outside the chains; shift simulated through every chain | as 1.2, shift simulated through every chain | own check `scan-shift`; e2_own |
-| Static IR drop at 1.25 x peak | 3% per rail | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV); maps in `runs/ir_map_*.png` | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV) | VDD 1.66%, VSS 1.87% (1.49% at peak, 10.5 mV) | VDD 1.66%, VSS 1.87% (1.33% / 1.50% at peak); at 900 MHz 1.20% / 1.35% at peak | signoff_r4; eco1_r2; signoff_r7, own check `ir-map`; e2_record |
-| Power at the sustained run | estimate | 37.1 mW, of which macros 27.8 mW | 37.1 mW, of which macros 27.8 mW | 41.0 mW at 1 GHz, of which macros 30.8 mW | 41.0 mW at 1 GHz, 37.0 mW at 900 MHz | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_record |
+| Static IR drop at 1.25 x peak | 3% per rail | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV); maps in `runs/ir_map_*.png` | VDD 1.50%, VSS 1.70% (1.36% at peak, 9.5 mV) | VDD 1.66%, VSS 1.87% (1.49% at peak, 10.5 mV) | VDD 1.66%, VSS 1.87% (1.33% / 1.50% at peak); at 900 MHz 1.50% / 1.69% (1.20% / 1.35% at peak) | signoff_r4; eco1_r2; signoff_r7, own check `ir-map`; e2_record |
+| Power at the sustained run | estimate | 37.1 mW, of which macros 27.8 mW | 37.1 mW, of which macros 27.8 mW | 41.0 mW at 1 GHz, of which macros 30.8 mW | 41.0 mW at 1 GHz, 37.0 mW at 900 MHz | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_rec |
 | Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | signoff_r4; eco1_r2; signoff_r7; e2_record |
-| DRC, LVS, router | clean | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_record |
+| DRC, LVS, router | clean | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | 0 markers, pass, 0 violations | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_rec |
 | Data slew, capacitance, fanout | Liberty's limits | no violation | no violation | no violation | no violation | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | Clock pin slew at TT | 60 ps | 41.4 ps | 41.4 ps | 35.4 ps | 35.4 ps | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | Buffer at every port | all switching ports | every port | every port | every port | every port | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | Macro clock lead at FF | banks at least 45 ps, queue at least 20 ps | banks 70.0 ps and more, queue 32.9 ps (write clock) and 41.2 ps (read clock) | as 1.0 (clock tree frozen), own check passes | banks 45.6 to 77.5 ps, queue 35.6 ps (write clock) and 50.6 ps (read clock) | as 1.2 (clock tree frozen): banks 45.6 to 77.5 ps, queue 35.6 / 50.6 ps | own check `clock-trees` |
-| MBIST on the final netlist | passes | gate-level `mbist` run passes, with a stuck bit planted in each of the nine macros in turn (banks 0 to 7, then the queue) and reported by the controller | gate-level `mbist` run passes, with the same nine planted faults | gate-level `mbist` run passes at 1.0 ns with the same nine planted faults | gate-level `mbist` run passes at 1.0 and 1.111 ns with the same nine planted faults | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_record |
+| MBIST on the final netlist | passes | gate-level `mbist` run passes, with a stuck bit planted in each of the nine macros in turn (banks 0 to 7, then the queue) and reported by the controller | gate-level `mbist` run passes, with the same nine planted faults | gate-level `mbist` run passes at 1.0 ns with the same nine planted faults | gate-level `mbist` run passes at 1.0 and 1.111 ns with the same nine planted faults | signoff_r4; eco1_r2; signoff_r7; e2_record, e2_900_rec |
 | Cell count | at most 52,000 | 23,597 logic cells at STASH_DEPTH 12 | 23,785 logic cells in the synthesis of the patched RTL; layout: release 1.0's cells and 8 tie cells | 23,785 logic cells, release 1.1's netlist byte for byte; 30,457 placed cells, 546 of them spares | 23,686 logic cells in the synthesis of the patched RTL; layout: the grade's 30,457 cells, 16 spares reconnected | signoff_r4; eco1_r2; signoff_r7; e2_record |
 | Parity of every word a lookup reads (1.1) | specified rule | n/a | every case passes; the cases in which the rules differ fail on 1.0's RTL | as 1.1, bench at 1.0 ns | as 1.1, bench at 1.0 ns | bench `delete_modify`, `lookup_line_rate`, `insert_paths`, `mbist` |
 | ECO size (1.1) | no release cell moved or removed | n/a | 8 cells added, 0 removed, 0 resized, 0 moved; 25 nets routed | n/a | 0 cells added, 0 removed, 0 resized, 0 moved; 36 nets routed | eco1_r2, check `frozen`; e2_record |
@@ -153,7 +158,8 @@ folder.
 ## Status
 
 Figures are from `signoff_r4` and `signoff_r5` (the same layout) unless named otherwise; the grade's are
-from `signoff_r7` and `g1_record` (the same layout).
+from `signoff_r7` and `g1_record` (the same layout), and release 1.3's from `e2_record`, `e2_900_rec` and
+`signoff_r8` (the same layout).
 
 Closed in release 1.0: the specification and interface, the reference model, the Murphi models of the move
 sequence and the search that times each move step on the RTL under every legal key pattern, the RTL
@@ -201,7 +207,9 @@ cells reconnected and 36 nets routed in 5.5 minutes with every other net held an
 resized or moved; the cause of the release round's DRT-1231 stop and a pin-access check before ECO 2's
 route; sign-off at 1 GHz and at 900 MHz with the frozen table against release 1.2 (ports, pins, pin order,
 outline, clock tree, base layers and V7 to the pad layer unchanged); its hand-off views (abstract and pin
-table equal to 1.2's).
+table equal to 1.2's); `make signoff` of every level from a clean clone with an empty build folder
+(`signoff_r8`, 10,850 s, two jobs of 8 threads at a time; release 1.0's, ECO 1's and the grade's layouts
+came out with the DEF they were released with) and the release bars (`release_1_3`).
 
 Open after release 1.3: E1-2 and E1-3 stay open, because skipping an odd way in a search or cleaning it by
 a command needs flip-flops that the spare cells do not have; the combinational half of E1-3 for a cleared
