@@ -198,6 +198,10 @@ clock-tree, scan and IR own checks passing on ECO 2 at 900 MHz (IR at 1.25 times
 VSS at 900 MHz, 1.66% and 1.87% at 1 GHz). The record check of every level passed against
 ``runs/signoff.csv``.
 
+``make signoff`` again in the same clone, moved to 9b35767 (run ``signoff_r9``), ran no stage again (no
+content key changed), judged all five configurations with the same verdicts, every own check and the
+four-state check passing, and exited with status 0 after 2,860 s.
+
 The earlier levels came out as released. The DEF of each final layout equals the one built before this
 ECO, byte for byte: release 1.0's (``build/nadir_emt/7_eco.def``, also equal to the release build's),
 ECO 1's, the grade's and ECO 2's own build of ``e2_layout``. ECO 1's layout was built in the second step,

@@ -48,6 +48,7 @@ e2_layout   cc9fae7  ECO 2 route  +15.9    0        +7.3      n/a       0       
 e2_record   cc9fae7~ sign-off     +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 e2_900_rec  cc9fae7~ sign-off 900 +126.9   0        +7.3      0         0       4,492      015_eco2.rst
 signoff_r8  5c07997  sign-off     +15.9    0        +7.3      0         0       4,492      015_eco2.rst
+signoff_r9  9b35767  sign-off     +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 release_1_3 5c07997  release bars +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
@@ -95,4 +96,5 @@ the pin-access check, with which ``make eco2`` wrote the same layout byte for by
 ``make signoff-eco2`` on the same layout and ``e2_record``'s output. ``signoff_r8`` is
 ``make signoff`` of all five configurations in a clean clone with an empty build folder, moved from 7df9dba
 to cc9fae7 and 5c07997 before its second and third steps; its row gives ECO 2's figures at 1 GHz, and the
-figures of the other levels equal their release runs'.
+figures of the other levels equal their release runs'. ``signoff_r9`` is ``make signoff`` again in that clone at
+9b35767, in which no stage ran again.

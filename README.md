@@ -46,8 +46,9 @@ release 1.x's limits at 900 MHz (`signoff/nadir_emt_eco2_900.toml`), so release 
 `signoff_r8`: SIGNOFF PASS at each, with every own check and the four-state check passing), and
 `signoff run signoff/nadir_emt_eco2.toml --release` gave SIGNOFF PASS (run `release_1_3`). In
 `signoff_r8` the release's ECO round was killed once by the out-of-memory killer while other jobs shared
-the machine; the run's next step built it again, but its exit status is 1 (`runs/015_eco2.rst`). E1-2
-and E1-3 stay open (see Status).
+the machine; the run's next step built it again, but its exit status is 1 (`runs/015_eco2.rst`).
+`make signoff` again in that clone at 9b35767 (run `signoff_r9`) ran no stage again, judged all five
+configurations with the same verdicts and exited with status 0. E1-2 and E1-3 stay open (see Status).
 
 ## Releases
 
@@ -56,7 +57,7 @@ and E1-3 stay open (see Status).
 | 1.0 | 01662ce | The signed-off block | `make signoff` (`signoff_r5`) and `--release` (`release_1_0`): SIGNOFF PASS |
 | 1.1 | c936e5f | ECO 1: parity of every word a lookup reads sets `result_error` and counts in LOOKUP_ERRORS | `make signoff` (`signoff_r6`) and `--release` (`release_1_1`): SIGNOFF PASS |
 | 1.2 | f9b4496 | The 1 GHz grade: release 1.1 at a 1.000 ns core clock in the same outline and pins, with spare cells | `make signoff` of all three levels (`signoff_r7`) and `--release` (`release_1_2`): SIGNOFF PASS |
-| 1.3 | 5c07997 | ECO 2 in metal on the grade's layout: a way with odd parity is never free; signed off at 1 GHz and at 900 MHz | `make signoff` of all five configurations (`signoff_r8`) and `--release` (`release_1_3`): SIGNOFF PASS |
+| 1.3 | 5c07997 | ECO 2 in metal on the grade's layout: a way with odd parity is never free; signed off at 1 GHz and at 900 MHz | `make signoff` of all five configurations (`signoff_r8`, `signoff_r9`) and `--release` (`release_1_3`): SIGNOFF PASS |
 
 ## Targets and results
 
