@@ -119,11 +119,22 @@ include tests/checks/checks.mk
 # grade's frozen check reads, is built. The levels derived from those
 # layouts (signoff-derived, ECO 1 and those that the ECO files add) are
 # built and judged last, two at a time.
+# The run stops after any step in which a tracked file of the checkout
+# changed. Each step's make reads the rules and sums the stage inputs
+# again, so a checkout moved during the run builds a stage a second time
+# from other sources.
+CHECKOUT_SUM := git ls-files -z | xargs -0 sha256sum | sha256sum
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-layouts || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-release signoff-grade1g || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-derived || status=1; \
+	checkout=$$($(CHECKOUT_SUM)); \
+	for step in signoff-layouts "signoff-release signoff-grade1g" signoff-derived; do \
+	  $(MAKE) --no-print-directory -k -j2 $$step || status=1; \
+	  if [ "$$($(CHECKOUT_SUM))" != "$$checkout" ]; then \
+	    echo "signoff: the checkout changed during $$step, so the run stops; start a new run" >&2; \
+	    exit 1; \
+	  fi; \
+	done; \
 	exit $$status
 
 .PHONY: signoff-derived

@@ -163,9 +163,9 @@ same layout (run ``release_1_3``, 1,365 s at 4 jobs beside other work)::
 -------------------------------
 
 Run ``signoff_r8`` was ``make signoff`` in a clean clone with an empty build folder, started at 7df9dba
-and moved forward before each of its three steps read the new files: to cc9fae7 before the second (release
-1.0 and the grade judged) and to 5c07997 before the third (ECO 1, ECO 2 and ECO 2 at 900 MHz). No input of
-a layout stage changed on the way. It took 10,850 s at 8 threads a job, two jobs at a time. Stage times:
+and moved forward while it ran: the second step (release 1.0 and the grade judged, ECO 1 built) read its
+rules at 7df9dba at about 21:55, before cc9fae7 existed, and the third (ECO 1, ECO 2 and ECO 2 at 900 MHz)
+read them at 5c07997. It took 10,850 s at 8 threads a job, two jobs at a time. Stage times:
 
 ========================= ============ ============= ==============================================
 Stage                     Release 1.0  1 GHz grade   Notes
@@ -205,8 +205,13 @@ four-state check passing, and exited with status 0 after 2,860 s.
 The earlier levels came out as released. The DEF of each final layout equals the one built before this
 ECO, byte for byte: release 1.0's (``build/nadir_emt/7_eco.def``, also equal to the release build's),
 ECO 1's, the grade's and ECO 2's own build of ``e2_layout``. ECO 1's layout was built in the second step,
-for the grade's frozen check, and again in the third, because its content key changed between the two;
-which input changed was not traced. The OpenROAD databases from the global route on
+for the grade's frozen check, and again in the third, because the clone moved between the two. At 7df9dba
+ECO 1's key does not list ``eco/route_held.tcl``; 77282c4 moved the held-net route into that file and
+added it to the key, so the third step's make found ``eco1.key: inputs changed`` (log lines 9296 and
+10735) and built the layout again. Every file that both key lists name was unchanged, and both builds
+gave the same netlist edit. The repeated ``finish.key``, ``eco.key`` and ``handoff.key`` lines of the
+first step are the two layouts built side by side, not repeats. ``make signoff`` now sums the checkout's
+tracked files before the run and after each step, and stops when they differ. The OpenROAD databases from the global route on
 differ in bytes between builds while their DEF and the placement database are equal, so the DEF is the
 comparison. The committed views of every level are unchanged (no file under ``views/``, ``views/eco1/``
 or ``views/grade1g/`` changed since release 1.2), and each level's ``rebuilt`` check compared them with the
