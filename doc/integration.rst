@@ -465,6 +465,11 @@ memory BIST run that clears the table) is given in the interface document.
 The 900 MHz part can take the fix only with this layout, because release 1.1 has no spare cells. The same
 layout is judged under release 1.x's limits and constraints at 1.111 ns (``signoff/nadir_emt_eco2_900.toml``),
 with its outline, pins and bumps equal to 1.1's. A chip on the 900 MHz part takes 1.3 by exchanging the GDS,
-netlist, SPEF and views as for the grade, with its own 1.111 ns constraints; only the 1 GHz timing views are
-written.
+netlist, SPEF and views as for the grade. ``make eco2-handoff`` writes the constraints of every mode at
+1.111 ns into ``900mhz/`` of the hand-off folder, with the same file names as the 1 GHz set beside them.
+Both sets come from the same layout and the same measured clock arrivals, so they differ only in the
+period and in the one-period bounds of the scan outputs, the resets and the ring crossing; the port budgets
+are equal. The Liberty views are the 1 GHz ones, whose arcs do not depend on the period. As for every set,
+the port budgets are resolved for setup at SS and hold at FF, so a hold check at SS with these files shows
+false misses.
 

@@ -121,6 +121,26 @@ endef
 $(HANDOFF_STAMP): $(HANDOFF_DIR)/handoff.key
 	$(call write_handoff_views,$(PNR_DIR),$(HANDOFF_DIR))
 
+# Constraints at a second core clock
+# A level that is sold at two clocks gets a second set of mode constraints,
+# written into a named subfolder of its hand-off folder from the mode files
+# of the other clock. A clock arrival does not depend on the period, so the
+# set reuses the arrivals that its views measured on the same layout, and
+# the rule runs after the views. The arguments are the layout folder, the
+# hand-off folder, the folder of the mode files and the subfolder's name,
+# as seen from the folder that make runs in.
+HANDOFF_MODES := func shift mbist
+handoff_sdc_inputs = $(1)/handoff_pins.tsv \
+  $(foreach run,$(HANDOFF_TIMING),$(1)/handoff_timing_$(subst :,_,$(run)).tcl) \
+  flow/handoff_sdc.tcl $(foreach mode,$(HANDOFF_MODES),$(2)/$(mode).sdc)
+
+define write_handoff_sdc
+	@mkdir -p $(2)/$(4)
+	@echo "handoff: constraints of every mode from $(3) into $(2)/$(4)"
+	PNR_DIR=$(1) HANDOFF_DIR=$(2)/$(4) HANDOFF_CONSTRAINTS=$(3) HANDOFF_MODES_ONLY=1 tclsh flow/handoff_sdc.tcl
+	@touch $(2)/$(4)/sdc.done
+endef
+
 # Static IR map for the hand-off
 # It needs a sign-off run with power and the project's IR-map check, so it
 # is made after them and not by make handoff.

@@ -122,11 +122,26 @@ $(ECO2_HANDOFF)/views.done: $(ECO2_HANDOFF)/handoff.key
 eco2-views:
 	$(call write_handoff_views,$(ECO2_TOP)/$(ECO2_PNR),$(ECO2_TOP)/$(ECO2_HANDOFF))
 
+# 900 MHz constraints of the hand-off
+# Release 1.3 is also sold at release 1.x's core clock, so every mode's
+# constraints are written again from constraints/ at 1.111 ns into
+# 900mhz/. The rule runs here, where constraints/ holds the release's SDC.
+ECO2_HANDOFF_900 := $(ECO2_HANDOFF)/900mhz
+
+eco2-handoff: $(ECO2_HANDOFF_900)/sdc.done
+
+$(ECO2_HANDOFF_900)/sdc.key: $(ECO2_HANDOFF)/views.done FORCE
+	$(call write_key,$@,$(call handoff_sdc_inputs,$(ECO2_PNR),constraints))
+
+$(ECO2_HANDOFF_900)/sdc.done: $(ECO2_HANDOFF_900)/sdc.key
+	$(call write_handoff_sdc,$(ECO2_PNR),$(ECO2_HANDOFF),constraints,900mhz)
+
 # Sign-off of the ECO layout, at 1 GHz and at 900 MHz
 # At 1 GHz the own checks run in the grade's folder, where constraints/
 # holds its SDC; at 900 MHz they run here with release 1.x's. The check of
-# the timing views against sign-off needs views written at that clock, and
-# only the 1 GHz views are written, so the 900 MHz level leaves it out.
+# the timing views against sign-off needs Liberty views written at that
+# clock, and only the 1 GHz ones are written, so the 900 MHz level leaves
+# it out.
 ECO2_CONFIG := signoff/nadir_emt_eco2.toml
 ECO2_CONFIG_900 := signoff/nadir_emt_eco2_900.toml
 ECO2_SIGNOFF_OUT := build/signoff/nadir_emt_eco2

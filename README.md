@@ -98,7 +98,8 @@ Nothing is open in `signoff/pending`, which holds no `tool:` row. These items of
 - E1-2 and E1-3, which need flip-flops that the spare cells lack, and E2-9, the combinational half of E1-3.
 - An upset in an empty way raises `result_error` until the next clear (E2-2). No bench case plants it, and
   the new cases' stuck bit is taken away once the engine writes the word.
-- The 900 MHz level has no timing views of its own. ECO 2 changed every mask from M1 to M7 and V1 to V6.
+- The 900 MHz level has constraints of its own but the 1 GHz Liberty views. ECO 2 changed every mask from M1
+  to M7 and V1 to V6.
 - Two mutants survive. The sustained run, which gives the power workload, has stash retries off.
 - Hold repair before routing carries margin for a wire estimate about twice the extracted capacitance.
 - The release's ECO round reroutes over the whole die and can stop with DRT-1231. The held-net route of ECO 1
