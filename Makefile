@@ -175,3 +175,6 @@ include grade1g/grade1g.mk
 
 # ECO 2 on the grade
 include eco/eco2/eco2.mk
+
+# Release 2.0, a new layout of release 1.3's function
+include release2/release2.mk
