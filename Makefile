@@ -70,20 +70,27 @@ model:
 	$(MAKE) -f model/murphi/model.mk model
 
 # Continuous integration
-# The grade has release 1.1's RTL, so its bench runs at its own clock and
-# its coverage and mutants are release 1.1's. ECO 2's patched copy gets
-# all three at the grade's clock.
-ci: eco1-src grade1g-src eco2-src
+# Release 1.0 and release 2.0 get the bench, coverage, mutants, the flow
+# through placement, the early check and the floorplan check. The frozen
+# levels between them keep their bench alone: their RTL, testbench and
+# patches can no longer change, and coverage and mutants gave the same
+# verdict on every landing since each was released. The grade's placement
+# is left to make signoff, since release 2.0's runs the same stage scripts
+# with the same settings.
+R2_EARLY_OUT := build/signoff/nadir_emt_r2.early
+
+ci: eco1-src eco2-src r2-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/nadir_emt_eco1.ci
-	signoff run $(G1_CONFIG) --only lock,design,bench --out build/signoff/nadir_emt_1ghz.ci
-	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/nadir_emt_eco2.ci
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/nadir_emt_eco1.ci
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/nadir_emt_eco2.ci
+	signoff run $(R2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/nadir_emt_r2.ci
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 	$(CHECK_FLOORPLAN)
-	$(MAKE) grade1g-place
-	signoff run $(G1_CONFIG) --early $(G1_PNR)/3_place.odb --out build/signoff/nadir_emt_1ghz.early
-	$(PYTHON) tests/check_floorplan.py $(G1_PNR)/3_place.odb
+	$(MAKE) r2-place
+	signoff run $(R2_CONFIG) --early $(R2_PNR)/3_place.odb --out $(R2_EARLY_OUT)
+	$(PYTHON) tests/check_floorplan.py $(R2_PNR)/3_place.odb
+	$(MAKE) r2-cell-power-case
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)

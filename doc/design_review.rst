@@ -261,6 +261,17 @@ parity flag, the move's target that was judged free by the expansion with no eng
 parity-bit upset repaired by a modify and the clear after a core reset, and, read in the RTL alone, a
 stash hit beside an odd way.
 
+Release 2.0 puts clock gates in front of the nine macro clock pins and of the slice and stage 1 registers,
+so its clock structure was reviewed in the same way, against the specification's "Release 2.0" section,
+the interface, release 2.0's RTL patch and the clock-tree stage. Its findings are P-1 to P-10 at the end
+of the table below. A co-simulation drove the RTL of release 1.3 and release 2.0 with one random port
+stimulus under Icarus and compared every output at every core and ring edge. It ran 1.2 million core
+cycles with resets of each kind, MBIST runs, shift episodes and planted stuck bits, and 0.9 million cycles
+that fill the table into the stash and ``full``, with no difference. The twelve testbench runs also give
+identical port traces on both releases at 1.0 ns under Verilator, with unknown values randomized too. The
+timing figures come from the three trees that release 2.0's clock-tree stage built while the script
+changed, and from a timing run on the second and third databases at SS and FF.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 35 8 30 20
@@ -351,3 +362,103 @@ stash hit beside an odd way.
        run first.
      - Not covered. A bench must check, in each bank, the hit with error, ``exists``, repair by modify, a
        free way after delete, key 0 against an odd empty way, and every other result unchanged.
+   * - P-1
+     - A lookup, an engine read and a move write on one bank at consecutive edges. The bank gate takes
+       the macro's own enable, so each access gets exactly one edge, and the slices load only after a
+       read of their table. A search read never adjoins a move write, since the engine drains before its
+       moves. The nearest case is a move read, a lookup, then the move's write.
+     - None
+     - None. The case works.
+     - Review co-simulation (27 to 111 such sequences a run, ports equal), ``insert_paths`` and
+       ``move_overrun`` with port traces equal to release 1.3
+   * - P-2
+     - The queue's ports on separate gated clocks. A fetch reads only rows below the tail, a write goes to
+       the tail or to row 0 at the start while no fetch runs, and the walk reads only during moves, when
+       nothing is written. MBIST makes one operation a cycle. So no edge reads and writes one row, and
+       skew between the two port clocks cannot change the data a read returns. The closest pair is the
+       March's write of row 0 and its read one edge later, a full period apart.
+     - None
+     - None. The case works.
+     - ``mbist``. Review co-simulation (106 to 7,760 edges a run with both ports active, none on one
+       row). Both gates hang on one tap, and their clock pins arrive together (127.7 ps at SS in the
+       second tree).
+   * - P-3
+     - March reads and writes on the banks and the queue, the compare one edge after each read, queue
+       addresses 128 to 255 with no edge, and the clear's 256 zero writes after the run and after reset.
+     - None
+     - None. The case works.
+     - ``mbist`` (port trace equal to release 1.3), review co-simulation (3 to 6 runs each, stuck bits
+       planted at random)
+   * - P-4
+     - Scan shift and capture. Every new gate takes ``scan_en`` as its test enable, so all are open in
+       shift, as release 1.3's clocks were, and each follows its enable in capture.
+     - None
+     - None. The case works in the RTL.
+     - Review co-simulation (shift episodes, ports equal). The scan shift simulation through every chain
+       has not run on release 2.0, because its final netlist did not exist yet.
+   * - P-5
+     - A core, ring or both reset in mid-traffic, at 128 ns and longer, and an access in the first
+       accepting cycle after it. No new gate has the reset in its enable, and nothing behind them is
+       reset.
+     - None
+     - None. The case works.
+     - ``reset_core``, ``reset_ring``, ``reset_both`` (port traces equal to release 1.3), review
+       co-simulation
+   * - P-6
+     - A bank idle for up to 326 cycles and then accessed, and the first lookup after a search's run of
+       reads of one table. The first edge after a gated run passes like any other, and stage 3 reads a
+       slice only under the flags of the read that loaded it.
+     - None
+     - None. The case works.
+     - Review co-simulation, ``lookup_line_rate``, ``sustained``
+   * - P-7
+     - The macro gate's enable against its early clock. In the second tree, bank 4's enable from
+       ``clear_active`` missed setup at SS by 37.8 ps (bank 5 by 20.1 ps) after repair, while bank 4's
+       own ``ce_in`` met by 12.0 ps. The gate's clock pins were at 108 to 150 ps at SS and the launching
+       registers at 355 to 375 ps. The specification's sum of 60 + 20 + 20 ps mixes corners. At SS the
+       bank lead is 70 to 93 ps, gate and buffer take 69 ps, and ``clear_active`` and ``bist_ce`` sit 79
+       to 95 ps behind the earliest driver that sets the lead, so the gate's clock is 220 to 265 ps early
+       (third tree, ``bist_sel`` to bank 0: 264 ps). ICGx1 setup at SS is 40 to 60 ps, not 25. The enable
+       has about 680 ps, not 840 ps. In the third tree the queue's write gate enable had 30.0 ps before
+       routing.
+     - Medium
+     - Take each macro gate's enable from registers through one AND-OR. For a bank that is ``bist_sel ?
+       bist_ce : stage1_lookup | eng_req_valid & (eng_req_read[table] | eng_req_write[bank])``, a superset
+       of the macro enable that adds edges only for lookups blocked by the clear or MBIST, whose read
+       data is never used. Likewise for the queue from ``eng_rsp_valid``, ``second_pending``,
+       ``fetch_enable`` and ``walk_needed``. Restate the sum at SS.
+     - Setup of the clock-gating checks at SS in sign-off timing. The clock-tree stage's path report.
+   * - P-8
+     - The lead at the macro pin behind the gate. Gate and buffer take about 38 ps at FF. In the first
+       tree every gated macro hung on one tap (51.8 ps at FF), a chain from the earliest tap did no
+       better, and banks 2, 3, 5, 6 and 7 kept 13.0 to 44.3 ps and the queue -9.2 ps, against floors of 45
+       and 20 ps. That tree failed setup at SS by 36.1 ps at bank 0 ``wd_in[43]``, through a 113 ps
+       HB4xp67 hold buffer after the March's checkerboard register. The third tree left bank 2 at 40.6 ps.
+       Release 1.3 at 1.000 ns gave the banks 48.8 to 78.9 ps. The stage prints "lead under its floor"
+       and goes on.
+     - Medium
+     - Drive each macro pin from a larger gate (ICGx4 or above) with no buffer after it, which takes one
+       stage out of the head, and let the clock-tree stage fail when a lead is under its floor.
+     - The clock-tree stage's lead check, and hold at FF in sign-off timing
+   * - P-9
+     - Slice outputs outside stage 3 of their read. ``eng_rsp_alt`` takes all eight ``alt_bucket``
+       registers at every engine response, so on a search read of one table it holds the other table's
+       old buckets, where release 1.3 held the hash of an unread word. The engine takes only the read
+       table's half (``expand_alt``), and takes all eight (``start_alt``) only after the command's read
+       of both tables. Hit and free are masked by the table read, and result_merge reads the slices only
+       under ``stage3_lookup_read``.
+     - None
+     - None. The case works.
+     - ``insert_paths`` (searches from both tables at every level), review co-simulation (up to 64,187
+       expansions a run)
+   * - P-10
+     - The specification gives ``u_alt_gate`` and the zero hash input as a search read only, but a search
+       also needs the alternate buckets of the command's first read of both tables (``start_alt``, rows 0
+       and 1). An RTL built to the text leaves rows 0 and 1 with stale buckets, so a search reads wrong
+       buckets and can move a key out of both of its own. The RTL loads on every engine read (command,
+       search and move reads), which is right.
+     - Low
+     - The specification says that the gate and the zero input follow every engine read of the slice's
+       table, and that only lookups hold the hash tree still.
+     - ``insert_paths`` and the review co-simulation both fail on an RTL that loads only on reads of one
+       table (a moved key then misses).

@@ -723,6 +723,114 @@ The other two engine findings stay open in release 1.3:
 The interface document states the rule of each release and what the table manager must do after a parity
 error.
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's function, cycle for cycle at every port, at lower power. It has a new layout
+in release 1.3's outline, keep-out, pins, pin order and bumps, closed at 1.000 ns and signed off at 1.000 ns
+and 1.111 ns, so that one layout serves both parts. Its RTL is release 1.3's with one patch,
+``release2/rtl.patch``, and its layout is built with the release's stage scripts and the grade's settings.
+
+The breakdown of release 1.3's power (run record "Power breakdown of release 1.3") shows where the power
+goes on the sustained run. Every macro clock pin toggles in every cycle while the enables are high in 77 to
+78% of the cycles on a bank and in 9 to 12% on the queue's ports, and the eight hash trees of the bank
+slices compute the other bucket of every word read although only the engine uses it. Release 2.0 removes
+these at their cause:
+
+============================================== ======================================== ===============
+Change                                         Line of the breakdown it removes         1.000 ns
+============================================== ======================================== ===============
+A clock gate in front of each macro clock pin  Idle-edge power of the nine macros       9.63 mW
+Hash input held at zero on lookups             Logic that feeds ``alt_bucket``          1.60 mW
+Slice registers and stage 1 key and hashes     Registers clocked in every cycle, and    0.70 mW and
+behind gates                                   their leaf buffers                       part of 0.60 mW
+Each macro gate sized up in place of the       The nine macro clock buffers             0.16 mW
+macro's clock buffer
+============================================== ======================================== ===============
+
+The macro figure is an estimate on the kit's views, which charge an idle clock edge as much as an access;
+a compiled SRAM charges an idle edge far less. The standard-cell changes are given apart from it. The key
+pin registers and the command registers stay on the ungated tree: a gate there would take its enable from
+a port and put the gate, with its earlier clock, on the port's path.
+
+Clock gates
+~~~~~~~~~~~
+
+Every new gate is the block's clock-gate wrapper, with its test enable on ``scan_en``:
+
+================== ================= ============================== =========================== ================
+Gate               Clocks            Enable                         Enable formed in            Registers behind
+================== ================= ============================== =========================== ================
+``u_ram_gate``     Bank macro        A key in stage 1, an engine    The cycle of the access,    None
+(bank wrapper)                       request that reads the bank's  from registers alone
+                                     table or writes the bank, or
+                                     the BIST select
+``u_read_gate``    Queue read port   The macro's read enable        The cycle of the read       None
+(queue wrapper)
+``u_write_gate``   Queue write port  The macro's write enable       The cycle of the write      None
+(queue wrapper)
+``u_result_gate``  Hit, free,        Read of the slice's table      Stage 2, from the stage 2   19 in each slice
+(bank slice)       action, parity    in stage 2                     table-read register
+``u_alt_gate``     Other bucket      Engine read of the slice's     Stage 2, from the stage 2   8 in each slice
+(bank slice)                         table in stage 2               table-read and engine-grant
+                                                                    registers
+``u_stage1_gate``  Stage 1 key and   The key-valid pin register     Stage 0, at the pin         120
+(lookup front)     both hashes                                      register
+================== ================= ============================== =========================== ================
+
+A gate passes the edge that ends the cycle in which its enable is high, so no access waits for a gate, and
+the first access after any run of gated cycles is timed as any other. The bank gate's enable is a superset
+of the macro's own enable, which still reaches the macro's ``ce_in``: it leaves out the grant, the clear and
+the MBIST block, so that it comes from registers through one AND-OR. An engine request that waits behind a
+lookup opens the gate in a cycle that the lookup opens anyway, so the superset costs almost no idle edges.
+The gate's latch holds the enable while the clock is high, so an enable that changes late in the cycle
+cannot clip a pulse.
+
+A macro with its clock gated gets no edge, so its read data holds the word of its last read, or the
+undefined data after its last write. A bank that the superset clocks without an access (a lookup blocked
+by the clear or by MBIST) drives undefined data after that edge, as every macro did in release 1.x after a
+clocked cycle without enable. Nothing in the block reads a bank's data
+except in the cycle after a read, where the stage 2 flags qualify it, and nothing reads the queue's data
+except after a read, so no register sees the difference. The bank slice registers, which hold the
+results of the last read of their table, are read in stage 3 only under the stage 3 flags of that read, as
+in release 1.3.
+
+The other-bucket hash of each slice takes the stored key ANDed with the slice's engine-read flag. A search
+needs the other buckets of every engine read, the command's first read of both tables among them (the
+level-1 records), so the flag follows every engine read of the slice's table. The register loads only
+after such a read, so the AND never changes what the engine sees, and on lookups, which are most reads,
+the hash tree sees a constant input.
+
+Modes and resets
+~~~~~~~~~~~~~~~~
+
+In shift mode every gate is open, as every other gate of the block, so every macro is clocked in every
+shift cycle with whatever enable the scanned registers give. The macros are not part of the scan test, and
+their contents are undefined after shifting, as in release 1.x. In capture each gate follows its enable, so
+the captured state is the functional one. In MBIST the bank gate's enable is the wrapper's selected enable,
+which is the March's, and the queue's gates take the March's read and write enables, so every March
+access gets its edge and the compare one cycle later sees its data. Queue addresses 128 to 255 of the
+March get no edge, as they got no access before.
+
+None of the new gates has the reset in its enable, because nothing behind them is reset: the macros and
+the slice and stage 1 registers have no reset. A reset that starts in mid-traffic stops the macro accesses
+at the next edge, because the lookup valid, the engine grant and the BIST enable all clear with it, and
+the first access after the reset ends gets its edge like any other.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+Each macro clock gate sits beside its macro's clock pin with the macro's buffer after it, and the clock
+tree stage hangs the gate's clock pin on the tree net that leaves the required lead at the macro pin: 45 ps
+at the fast corner for a bank (60 ps aimed at) and 20 ps for the queue (30 ps aimed at), as in release 1.x
+(see "Macro clock" under "Floorplan"). The gate's delay, about 20 ps, is taken by hanging it one level
+earlier. The queue's two gates are hung separately and each drives one port. The gate's clock pin then
+sits near the root of the tree, about 260 ps ahead of the registers that launch its enable at the slow
+corner, and the gate needs 40 ps of setup, so an enable path has about 1,000 - 35 - 260 - 40 = 665 ps at
+1.000 ns. The macro's own enable, which passes the grant and the BIST select, took up to 720 ps on the
+first layout, which is why the bank gate takes the superset above. The queue's port enables come from
+the queue's own registers through two gates and fit the budget.
+
 Protocol model
 --------------
 

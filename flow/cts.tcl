@@ -16,8 +16,26 @@ set dbu [$block getDbUnitsPerMicron]
 # Take the macros off the clock
 # The tree builder would put the nine macro clock pins on a branch of their
 # own with no defined lead. They are hung back on the register tree below,
-# at the level that gives the lead their input hold needs.
+# at the level that gives the lead their input hold needs. A macro clock
+# behind a clock gate leaves the tree with its gate, and is hung back
+# through it.
+proc macro_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set gate [$iterm getInst]
+    set clock [$gate findITerm CLK]
+    if {[string match ICG* [[$gate getMaster] getName]] && $clock ne "NULL" &&
+        [$clock getNet] ne "NULL" && [[$clock getNet] getName] eq "core_clk"} {
+      return $gate
+    }
+  }
+  error "macro clock net [$net getName] is neither core_clk nor a clock gate's output on core_clk"
+}
+
 set macro_clock_pins {}
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -31,8 +49,16 @@ foreach inst [$block getInsts] {
       continue
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne "core_clk"} {
-      error "[get_full_name $pin] is not on core_clk"
+    if {$net eq "NULL"} {
+      error "[get_full_name $pin] is not connected"
+    }
+    if {[$net getName] ne "core_clk"} {
+      set gate [macro_clock_gate $net]
+      dict set macro_gates [$iterm getId] $gate
+      set gate_clock [$gate findITerm CLK]
+      if {[$gate_clock getNet] ne "NULL"} {
+        $gate_clock disconnect
+      }
     }
     lappend macro_clock_pins $iterm
     $iterm disconnect
@@ -307,9 +333,21 @@ proc pick_tap {taps latest pin_x pin_y} {
   return $best
 }
 
+# Return the input that hangs a macro's buffer or gate on the tree
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc head_input {buffer} {
+  if {[is_gate $buffer]} {
+    return [$buffer findITerm CLK]
+  }
+  return [$buffer findITerm A]
+}
+
 proc hang_macro {buffer tap} {
   global block
-  set input [$buffer findITerm A]
+  set input [head_input $buffer]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
@@ -317,14 +355,46 @@ proc hang_macro {buffer tap} {
 }
 
 set macros {}
+set gated_pins {}
 foreach iterm $macro_clock_pins {
-  dict lappend macros [[$iterm getInst] getName] $iterm
+  if {[dict exists $macro_gates [$iterm getId]]} {
+    lappend gated_pins $iterm
+  } else {
+    dict lappend macros [[$iterm getInst] getName] $iterm
+  }
 }
+
+# Give each gated macro clock pin a group of its own
+# The queue's two port clocks have a gate each, so each gets its buffer.
+set gate_groups {}
+foreach iterm $gated_pins {
+  set macro_name [[$iterm getInst] getName]
+  dict lappend gate_groups [list $macro_name [[dict get $macro_gates [$iterm getId]] getName]] $iterm
+  if {![dict exists $macros $macro_name]} {
+    dict set macros $macro_name {}
+  }
+}
+set macro_gate_master ICGx8DC_ASAP7_75t_L
 
 set macro_index 0
 set hangs {}
+set groups {}
 foreach macro_name [lsort -dictionary [dict keys $macros]] {
-  set pins [dict get $macros $macro_name]
+  if {[llength [dict get $macros $macro_name]] > 0} {
+    lappend groups $macro_name [dict get $macros $macro_name]
+  }
+}
+foreach group [lsort -dictionary [dict keys $gate_groups]] {
+  lappend groups $group [dict get $gate_groups $group]
+}
+foreach {group pins} $groups {
+  set macro_name [lindex $group 0]
+  set gate NULL
+  set head_delay 20.0
+  if {[llength $group] > 1} {
+    set gate [dict get $macro_gates [[lindex $pins 0] getId]]
+    set head_delay 25.0
+  }
   set pin_box [[lindex $pins 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
@@ -335,7 +405,22 @@ foreach macro_name [lsort -dictionary [dict keys $macros]] {
     set buffer_x [expr {[$macro_box xMax] / double($dbu) + 3.0}]
   }
   set registers [min_register_latency [macro_drivers $macro_name] fast]
-  set tap [pick_tap $taps [expr {$registers - [lead_target_of $macro_name] - 20.0}] $pin_x $pin_y]
+  set tap [pick_tap $taps [expr {$registers - [lead_target_of $macro_name] - $head_delay}] $pin_x $pin_y]
+
+  # Drive a gated macro pin from its gate, sized up
+  # A gate and a buffer after it cost about 10 ps more than one strong gate,
+  # which the banks far from the tree's early nets cannot spare.
+  if {$gate ne "NULL"} {
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+    foreach iterm $pins {
+      $iterm connect [[$gate findITerm GCLK] getNet]
+    }
+    $gate setLocation [expr {round($buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    hang_macro $gate $tap
+    dict set hangs $group [list $gate $pin_x $pin_y $tap $macro_name]
+    continue
+  }
 
   set buffer_master [[ord::get_db] findMaster [expr {[llength $pins] > 1 ? "BUFx16f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
   set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$macro_index]
@@ -348,15 +433,18 @@ foreach macro_name [lsort -dictionary [dict keys $macros]] {
   $buffer setLocation [expr {round($buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
   $buffer setPlacementStatus PLACED
   hang_macro $buffer $tap
-  dict set hangs $macro_name [list $buffer $pin_x $pin_y $tap]
+  dict set hangs $group [list $buffer $pin_x $pin_y $tap $macro_name]
   incr macro_index
 }
 
 for {set pass 0} {$pass < 3} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
-  foreach macro_name [dict keys $hangs] {
-    lassign [dict get $hangs $macro_name] buffer pin_x pin_y tap
+  foreach group [dict keys $hangs] {
+    lassign [dict get $hangs $group] buffer pin_x pin_y tap macro_name
+    if {[is_gate $buffer]} {
+      continue
+    }
     set missing [expr {[lead_target_of $macro_name] - [macro_lead $macro_name fast]}]
     if {$missing <= 5.0} {
       continue
@@ -364,10 +452,67 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set earlier [pick_tap $taps [expr {[lindex $tap 1] - $missing}] $pin_x $pin_y]
     if {[lindex $earlier 0] ne [lindex $tap 0]} {
       hang_macro $buffer $earlier
-      dict set hangs $macro_name [list $buffer $pin_x $pin_y $earlier]
+      dict set hangs $group [list $buffer $pin_x $pin_y $earlier $macro_name]
     }
   }
 }
+
+# Hang each gated macro by trial
+# A gate adds about 25 ps to the hang, and the earliest taps stand near the
+# root, far from most macros, where a net that carries several far gates
+# is slow. Each gated macro pin therefore tries the twelve
+# taps nearest to it among those early enough to give its lead, and keeps
+# the one whose lead at the fast corner is closest above the target, or the
+# largest lead when none reaches it. A hang loads its tap and moves the
+# registers' arrivals, so a second round tries every gate again with all the
+# others in place.
+proc pin_lead {drivers pin} {
+  sta::worst_slack_cmd max
+  set registers [min_register_latency $drivers fast]
+  return [expr {$registers - [clock_arrival $pin fast max]}]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  foreach group [lsort -dictionary [dict keys $hangs]] {
+    lassign [dict get $hangs $group] buffer pin_x pin_y tap macro_name
+    if {![is_gate $buffer]} {
+      continue
+    }
+    set iterm [lindex [dict get $gate_groups $group] 0]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set drivers [macro_drivers $macro_name]
+    set target [lead_target_of $macro_name]
+    set latest [expr {[min_register_latency $drivers fast] - $target - 20.0}]
+    set ranked {}
+    foreach candidate $taps {
+      if {[lindex $candidate 1] <= $latest} {
+        set distance [expr {abs([lindex $candidate 2] - $pin_x) + abs([lindex $candidate 3] - $pin_y)}]
+        lappend ranked [list $distance $candidate]
+      }
+    }
+    set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 11] {lindex $entry 1}]
+    if {[llength $candidates] == 0} {
+      set candidates [lrange $taps 0 3]
+    }
+    set best {}
+    set best_lead -1e9
+    foreach candidate $candidates {
+      hang_macro $buffer $candidate
+      estimate_parasitics -placement
+      set lead [pin_lead $drivers $pin]
+      if {($lead >= $target && ($best_lead < $target || $lead < $best_lead)) ||
+          ($lead < $target && $best_lead < $target && $lead > $best_lead)} {
+        set best $candidate
+        set best_lead $lead
+      }
+    }
+    hang_macro $buffer $best
+    dict set hangs $group [list $buffer $pin_x $pin_y $best $macro_name]
+    puts [format "CTS: round %d, %s tried %d taps, lead %.1f ps at fast on %s" \
+      $round $group [llength $candidates] $best_lead [lindex $best 0]]
+  }
+}
+estimate_parasitics -placement
 
 # Drive a long hang through repeaters
 # An early tap far from the macro loses its lead in the wire: on the first
@@ -404,7 +549,7 @@ proc chain_macro {buffer tap pin_x pin_y} {
     set source $net
     incr repeaters
   }
-  set input [$buffer findITerm A]
+  set input [head_input $buffer]
   $input disconnect
   $input connect $source
   return $chain
@@ -419,8 +564,11 @@ proc unchain_macro {buffer chain tap} {
   }
 }
 
-foreach macro_name [lsort -dictionary [dict keys $hangs]] {
-  lassign [dict get $hangs $macro_name] buffer pin_x pin_y tap
+foreach group [lsort -dictionary [dict keys $hangs]] {
+  lassign [dict get $hangs $group] buffer pin_x pin_y tap macro_name
+  if {[is_gate $buffer]} {
+    continue
+  }
   set lead [macro_lead $macro_name fast]
   if {$lead >= [lead_target_of $macro_name] - 5.0} {
     continue
@@ -429,7 +577,7 @@ foreach macro_name [lsort -dictionary [dict keys $hangs]] {
   estimate_parasitics -placement
   set chained [macro_lead $macro_name fast]
   if {$chained >= $lead + 10.0} {
-    dict set hangs $macro_name [list $buffer $pin_x $pin_y [lindex $taps 0]]
+    dict set hangs $group [list $buffer $pin_x $pin_y [lindex $taps 0] $macro_name]
     puts [format "CTS: %s fed through %d repeaters, lead %.1f ps at fast, was %.1f ps" \
       $macro_name [expr {[llength $chain] / 2}] $chained $lead]
   } else {
@@ -440,10 +588,10 @@ foreach macro_name [lsort -dictionary [dict keys $hangs]] {
   }
 }
 
-foreach macro_name [lsort -dictionary [dict keys $hangs]] {
-  lassign [dict get $hangs $macro_name] buffer pin_x pin_y tap
+foreach group [lsort -dictionary [dict keys $hangs]] {
+  lassign [dict get $hangs $group] buffer pin_x pin_y tap
   puts [format "CTS: %s hung on %s (%.1f ps at fast) through %s" \
-    $macro_name [lindex $tap 0] [lindex $tap 1] [$buffer getName]]
+    $group [lindex $tap 0] [lindex $tap 1] [$buffer getName]]
 }
 
 # Legalize the tree

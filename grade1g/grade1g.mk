@@ -39,26 +39,33 @@ $(G1_CONSTRAINTS)/%.sdc: constraints/%.sdc grade1g/derive_sdc.py FORCE
 # release serves the grade unchanged. The RTL paths of the description
 # lead through build/eco1 to release 1.1's patched copy.
 # root.done holds the checkout's path, so that a build folder kept from
-# another checkout gets links to this one.
+# another checkout gets links to this one. The arguments are the folder,
+# the design description, the constraints folder, the level's build folder
+# (reachable from the folder under its own name, for the sources) and the
+# make file that writes the rule.
+define link_flow_root
+	@if [ "$$(cat $@ 2>/dev/null)" = "$(CURDIR)" ] && [ $@ -nt $(5) ]; then exit 0; fi; \
+	echo "root: linking $(1) to $(CURDIR)"; \
+	rm -rf $(1); \
+	mkdir -p $(1)/build; \
+	for item in Makefile flow tests eco sim tb rtl model signoff grade1g release2 views doc; do \
+	  ln -s $(CURDIR)/$$item $(1)/$$item; \
+	done; \
+	ln -s $(CURDIR)/$(2) $(1)/design.json; \
+	ln -s $(CURDIR)/$(3) $(1)/constraints; \
+	mkdir -p $(4)/synth $(4)/nadir_emt $(4)/handoff $(4)/checks; \
+	for item in synth nadir_emt handoff checks; do \
+	  ln -s $(CURDIR)/$(4)/$$item $(1)/build/$$item; \
+	done; \
+	ln -s $(CURDIR)/build/eco1 $(1)/build/eco1; \
+	if [ ! -e $(1)/build/$(notdir $(4)) ]; then ln -s $(CURDIR)/$(4) $(1)/build/$(notdir $(4)); fi; \
+	echo "$(CURDIR)" > $@
+endef
+
 grade1g-root: $(G1_ROOT)/root.done
 
 $(G1_ROOT)/root.done: grade1g/grade1g.mk FORCE
-	@if [ "$$(cat $@ 2>/dev/null)" = "$(CURDIR)" ] && [ $@ -nt grade1g/grade1g.mk ]; then exit 0; fi; \
-	echo "grade1g-root: linking $(G1_ROOT) to $(CURDIR)"; \
-	rm -rf $(G1_ROOT); \
-	mkdir -p $(G1_ROOT)/build; \
-	for item in Makefile flow tests eco sim tb rtl model signoff grade1g views doc; do \
-	  ln -s $(CURDIR)/$$item $(G1_ROOT)/$$item; \
-	done; \
-	ln -s $(CURDIR)/$(G1_DESIGN) $(G1_ROOT)/design.json; \
-	ln -s $(CURDIR)/$(G1_CONSTRAINTS) $(G1_ROOT)/constraints; \
-	mkdir -p $(G1_DIR)/synth $(G1_PNR) $(G1_DIR)/handoff $(G1_DIR)/checks; \
-	ln -s $(CURDIR)/$(G1_DIR)/synth $(G1_ROOT)/build/synth; \
-	ln -s $(CURDIR)/$(G1_PNR) $(G1_ROOT)/build/nadir_emt; \
-	ln -s $(CURDIR)/$(G1_DIR)/handoff $(G1_ROOT)/build/handoff; \
-	ln -s $(CURDIR)/$(G1_DIR)/checks $(G1_ROOT)/build/checks; \
-	ln -s $(CURDIR)/build/eco1 $(G1_ROOT)/build/eco1; \
-	echo "$(CURDIR)" > $@
+	$(call link_flow_root,$(G1_ROOT),$(G1_DESIGN),$(G1_CONSTRAINTS),$(G1_DIR),grade1g/grade1g.mk)
 
 # Stages in the grade's folder
 # THREADS is pinned, since the placer and router repeat their results only

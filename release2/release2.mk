@@ -1,12 +1,144 @@
 # Release 2.0: release 1.3's function with gated macro and register clocks
 
+R2_DIR := build/release2
+R2_SRC := $(R2_DIR)/src
+R2_DESIGN := $(R2_DIR)/design.json
+R2_DESIGN_900 := $(R2_DIR)/design_900.json
+R2_PATCH := release2/rtl.patch
+
+.PHONY: r2-src r2-root r2-synth r2-place r2-cts r2-route r2 r2-handoff
+
+# Sources of release 2.0
+# Release 1.3's patched copy with one more patch on top, so that the
+# change against 1.3 reads from that patch alone. The copy has a
+# description at each core clock, as release 1.3's has.
+r2-src: $(R2_DESIGN) $(R2_DESIGN_900)
+
+$(R2_DIR)/src.key: $(ECO2_DIR)/src.key FORCE
+	$(call write_key,$@,$(ECO2_DIR)/src.key $(R2_PATCH) grade1g/derive_design.py)
+
+$(R2_SRC)/copy.done: $(R2_DIR)/src.key $(ECO2_SRC)/copy.done
+	@echo "r2-src: patching a copy of release 1.3's sources in $(R2_SRC)"
+	@rm -rf $(R2_SRC)
+	@mkdir -p $(R2_SRC)
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(R2_SRC)/
+	@patch -s -p1 -d $(R2_SRC) < $(R2_PATCH)
+	@touch $@
+
+$(R2_DESIGN_900): $(R2_SRC)/copy.done
+	@sed -e 's|"rtl/|"$(R2_SRC)/rtl/|g' -e 's|"tb/|"$(R2_SRC)/tb/|g' design.json > $@
+	@echo "r2-src: wrote $@"
+
+$(R2_DESIGN): $(R2_DESIGN_900)
+	$(PYTHON) grade1g/derive_design.py $< $@
+
+# Folder in which release 2.0 runs the flow
+# As the grade's, with release 2.0's description and the grade's 1 GHz
+# constraints, and build/release2 reachable for the sources.
+R2_ROOT := $(R2_DIR)/root
+R2_PNR := $(R2_DIR)/nadir_emt
+R2_HANDOFF := $(R2_DIR)/handoff
+R2_THREADS := 8
+R2_MAKE = $(MAKE) --no-print-directory -C $(R2_ROOT) THREADS=$(R2_THREADS) STAGE_SETTINGS=release2/settings.mk
+
+r2-root: $(R2_ROOT)/root.done
+
+$(R2_ROOT)/root.done: release2/release2.mk FORCE
+	$(call link_flow_root,$(R2_ROOT),$(R2_DESIGN),$(G1_CONSTRAINTS),$(R2_DIR),release2/release2.mk)
+
+R2_STAGE_DEPS := r2-src grade1g-src r2-root
+
+r2-synth: $(R2_STAGE_DEPS)
+	$(R2_MAKE) synth
+
+r2-place: $(R2_STAGE_DEPS)
+	$(R2_MAKE) place
+
+r2-cts: $(R2_STAGE_DEPS)
+	$(R2_MAKE) cts
+
+r2-route: $(R2_STAGE_DEPS)
+	$(R2_MAKE) route
+
+r2: $(R2_STAGE_DEPS)
+	$(R2_MAKE) eco
+
+# Hand-off views
+# The views and the 1 GHz constraints are written in release 2.0's folder
+# by the release's rule; the 900 MHz constraints of every mode are written
+# here, where constraints/ holds release 1.x's.
+r2-handoff: r2
+	$(R2_MAKE) build/handoff/views.done
+	$(MAKE) --no-print-directory $(R2_HANDOFF)/900mhz/sdc.done
+
+$(R2_HANDOFF)/900mhz/sdc.key: $(R2_HANDOFF)/views.done FORCE
+	$(call write_key,$@,$(call handoff_sdc_inputs,$(R2_PNR),constraints))
+
+$(R2_HANDOFF)/900mhz/sdc.done: $(R2_HANDOFF)/900mhz/sdc.key
+	$(call write_handoff_sdc,$(R2_PNR),$(R2_HANDOFF),constraints,900mhz)
+
+# Sign-off at 1 GHz and at 900 MHz
+# As release 1.3's: at 1 GHz the own checks run in release 2.0's folder,
+# where constraints/ holds the 1 GHz SDC, and at 900 MHz here with release
+# 1.x's. The standard cells' power is held 10% below release 1.3's at each
+# clock (10.211 and 9.191 mW in signoff_r9), a target that sign-off gives
+# as three figures and no sum.
+R2_CONFIG := signoff/nadir_emt_r2.toml
+R2_CONFIG_900 := signoff/nadir_emt_r2_900.toml
+R2_SIGNOFF_OUT := build/signoff/nadir_emt_r2
+R2_SIGNOFF_OUT_900 := build/signoff/nadir_emt_r2_900
+R2_CELL_POWER_MAX := 9.190
+R2_CELL_POWER_MAX_900 := 8.272
+R2_CHECK_VARS = CHECK_ODB=$(CURDIR)/$(R2_PNR)/7_eco.odb SCAN_CHAINS=$(CURDIR)/$(R2_PNR)/scan_chains.tsv \
+  HANDOFF_DIR=$(CURDIR)/$(R2_HANDOFF)
+
+.PHONY: signoff-r2 signoff-r2-900 r2-cell-power-case
+signoff-r2: r2 r2-handoff
+	@status=0; \
+	$(R2_MAKE) check-power-sources || status=1; \
+	signoff run $(R2_CONFIG) -j $(THREADS) --out $(R2_SIGNOFF_OUT) || status=1; \
+	$(R2_MAKE) own-checks $(R2_CHECK_VARS) CHECKS_DIR=$(CURDIR)/$(R2_DIR)/checks \
+	  SIGNOFF_OUT=$(CURDIR)/$(R2_SIGNOFF_OUT) || status=1; \
+	$(R2_MAKE) handoff-ir $(R2_CHECK_VARS) CHECKS_DIR=$(CURDIR)/$(R2_DIR)/checks \
+	  SIGNOFF_OUT=$(CURDIR)/$(R2_SIGNOFF_OUT) || status=1; \
+	$(PYTHON) tests/checks/cell_power.py --signoff $(R2_SIGNOFF_OUT) --max-mw $(R2_CELL_POWER_MAX) || status=1; \
+	XCHECK_BUILD=$(CURDIR)/$(R2_DIR)/xcheck tests/xcheck/run_xcheck.sh sim/sram_fault_pkg.sv sim/ICGx1_ASAP7_75t_L.sv \
+	  sim/ICGx8DC_ASAP7_75t_L.sv \
+	  sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv $(R2_DIR)/checks/scan_shift/cells.v \
+	  $(R2_DIR)/checks/scan_shift/netlist.v || status=1; \
+	exit $$status
+
+signoff-r2-900: r2
+	@status=0; \
+	$(R2_MAKE) check-power-sources || status=1; \
+	signoff run $(R2_CONFIG_900) -j $(THREADS) --out $(R2_SIGNOFF_OUT_900) || status=1; \
+	for check in vt-mix clock-trees scan-shift ir-map; do \
+	  $(MAKE) --no-print-directory $$check $(R2_CHECK_VARS) CHECKS_DIR=$(R2_DIR)/checks_900 \
+	    SIGNOFF_OUT=$(R2_SIGNOFF_OUT_900) || { echo "own-checks: $$check FAIL"; status=1; }; \
+	done; \
+	$(PYTHON) tests/checks/cell_power.py --signoff $(R2_SIGNOFF_OUT_900) --max-mw $(R2_CELL_POWER_MAX_900) || status=1; \
+	exit $$status
+
+# Run the standard-cell power check on release 1.3's figures, where it must fail
+# tests/cases/cell_power_1_3 holds the power figures of release 1.3's
+# sign-off run in signoff_r9.
+r2-cell-power-case:
+	@output=$$($(PYTHON) tests/checks/cell_power.py --signoff tests/cases/cell_power_1_3 \
+	  --max-mw $(R2_CELL_POWER_MAX) 2>&1) && status=0 || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q "over the limit"; then \
+	  echo "r2-cell-power-case: PASS, the check fails on release 1.3's power"; \
+	else \
+	  echo "r2-cell-power-case: FAIL, the check did not find release 1.3's power over the limit"; exit 1; \
+	fi
+
 # Power breakdown
 # Groups and units of every cell of a layout, joined with the power of a
 # sign-off run. Release 1.3 is broken down on its own layout and sign-off
 # runs at both clocks, release 2.0 on its own.
 POWER_DIR := build/power
 
-.PHONY: power-breakdown-1.3
+.PHONY: power-breakdown power-breakdown-1.3 power-breakdown-2.0
 
 define power_breakdown
 	@mkdir -p $(POWER_DIR)
@@ -21,3 +153,12 @@ endef
 
 power-breakdown-1.3:
 	$(call power_breakdown,1.3,$(ECO2_DESIGN),$(ECO2_SIGNOFF_OUT),$(ECO2_SIGNOFF_OUT_900))
+
+power-breakdown-2.0:
+	$(call power_breakdown,2.0,$(R2_DESIGN),$(R2_SIGNOFF_OUT),$(R2_SIGNOFF_OUT_900))
+
+power-breakdown: power-breakdown-1.3 power-breakdown-2.0
+	$(PYTHON) flow/power_breakdown.py compare $(POWER_DIR)/1.3_1ghz.json $(POWER_DIR)/2.0_1ghz.json \
+	  --out $(POWER_DIR)/compare_1ghz.txt
+	$(PYTHON) flow/power_breakdown.py compare $(POWER_DIR)/1.3_900mhz.json $(POWER_DIR)/2.0_900mhz.json \
+	  --out $(POWER_DIR)/compare_900mhz.txt

@@ -115,8 +115,8 @@ Loads                               Cells mW
 =================================== ===== =====
 
 The eight hash trees that turn a stored key into its other bucket draw the most. Each bank computes one
-on every read, while only a search uses it: lookups, which are two reads in three cycles, compute it for
-nothing.
+on every read, while only the engine uses it: lookups, which are two reads in three cycles, compute it
+for nothing.
 
 The ten largest standard cells are clock buffers of 15 to 32 uW each: ``macro_clkbuf_8`` (the queue's,
 32.3 uW), the two roots of the row-key gates (18.2 and 17.9 uW), ``clkclone_8``, three of the 25 delay
@@ -129,12 +129,11 @@ What release 2.0 takes from this
 Each change of release 2.0 names the line above that it removes:
 
 - the idle-edge power of the eight banks and of both queue ports (9.63 mW at 1.000 ns, on the view), by
-  a clock gate in front of each macro clock pin with the macro's own enable;
-- the logic that feeds ``alt_bucket`` (1.601 mW), by holding the hash trees' input at zero on reads that
-  are not a search;
+  a clock gate in front of each macro clock pin, open in the cycles that can hold an access;
+- the logic that feeds ``alt_bucket`` (1.601 mW), by holding the hash trees' input at zero on lookups;
 - the slice registers and the stage 1 key and hashes on the root tree (0.696 mW, and their share of the
   0.596 mW of leaf buffers), by gates on the read and key flags that already exist;
-- the nine macro clock buffers (0.162 mW), which run only on enabled edges once their gate is ahead of them.
+- the nine macro clock buffers (0.162 mW), whose place each macro's gate takes.
 
 The key pins and command registers (0.448 mW) stay on the root tree. They are port registers, and a gate
 on them would take its enable from a port, putting the gate on a port path with the gate's earlier clock.

@@ -12,7 +12,8 @@ from pathlib import Path
 CHAINS = 16
 ROOT = Path(__file__).resolve().parents[2]
 CHECKS = ROOT / "tests" / "checks"
-MODELS = ["sim/sram_fault_pkg.sv", "sim/ICGx1_ASAP7_75t_L.sv", "sim/fakeram_256x128.sv", "sim/fakeregfile_128x64.sv"]
+MODELS = ["sim/sram_fault_pkg.sv", "sim/ICGx1_ASAP7_75t_L.sv", "sim/ICGx8DC_ASAP7_75t_L.sv",
+          "sim/fakeram_256x128.sv", "sim/fakeregfile_128x64.sv"]
 
 
 def say(text):
