@@ -269,8 +269,8 @@ stimulus under Icarus and compared every output at every core and ring edge. It 
 cycles with resets of each kind, MBIST runs, shift episodes and planted stuck bits, and 0.9 million cycles
 that fill the table into the stash and ``full``, with no difference. The twelve testbench runs also give
 identical port traces on both releases at 1.0 ns under Verilator, with unknown values randomized too. The
-timing figures come from the three trees that release 2.0's clock-tree stage built while the script
-changed, and from a timing run on the second and third databases at SS and FF.
+timing figures come from the first three of the five trees that release 2.0's clock-tree stage built
+while the script changed, and from a timing run on the second and third databases at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +387,7 @@ changed, and from a timing run on the second and third databases at SS and FF.
        addresses 128 to 255 with no edge, and the clear's 256 zero writes after the run and after reset.
      - None
      - None. The case works.
-     - ``mbist`` (port trace equal to release 1.3), review co-simulation (3 to 6 runs each, stuck bits
+     - ``mbist`` (port trace equal to release 1.3), co-simulation against release 1.3 (``make r2-cosim``) (3 to 6 runs each, stuck bits
        planted at random)
    * - P-4
      - Scan shift and capture. Every new gate takes ``scan_en`` as its test enable, so all are open in
@@ -422,11 +422,11 @@ changed, and from a timing run on the second and third databases at SS and FF.
        has about 680 ps, not 840 ps. In the third tree the queue's write gate enable had 30.0 ps before
        routing.
      - Medium
-     - Take each macro gate's enable from registers through one AND-OR. For a bank that is ``bist_sel ?
-       bist_ce : stage1_lookup | eng_req_valid & (eng_req_read[table] | eng_req_write[bank])``, a superset
-       of the macro enable that adds edges only for lookups blocked by the clear or MBIST, whose read
-       data is never used. Likewise for the queue from ``eng_rsp_valid``, ``second_pending``,
-       ``fetch_enable`` and ``walk_needed``. Restate the sum at SS.
+     - Fixed for the banks. Each bank gate takes ``bist_sel | stage1_lookup | eng_req_valid &
+       (eng_req_read[table] | eng_req_write[bank])`` from registers, a superset of the macro enable that
+       adds edges only for lookups blocked by the clear or MBIST, whose read data is never used. The
+       queue's gates keep the port enables, which met setup after the fifth tree (write gate +17.0 ps at
+       SS); sign-off judges them. The specification gives the sum at SS (665 ps).
      - Setup of the clock-gating checks at SS in sign-off timing. The clock-tree stage's path report.
    * - P-8
      - The lead at the macro pin behind the gate. Gate and buffer take about 38 ps at FF. In the first
@@ -437,8 +437,10 @@ changed, and from a timing run on the second and third databases at SS and FF.
        Release 1.3 at 1.000 ns gave the banks 48.8 to 78.9 ps. The stage prints "lead under its floor"
        and goes on.
      - Medium
-     - Drive each macro pin from a larger gate (ICGx4 or above) with no buffer after it, which takes one
-       stage out of the head, and let the clock-tree stage fail when a lead is under its floor.
+     - Fixed. The clock-tree stage sizes each macro gate up to ICGx8DC in place of the macro buffer
+       and picks its tap by trial in two rounds (fifth tree: banks 56.4 to 76.9 ps, queue 44.5 ps at
+       FF). The stage still only reports a short lead, because the own check ``clock-trees`` fails on
+       one after OCV at sign-off.
      - The clock-tree stage's lead check, and hold at FF in sign-off timing
    * - P-9
      - Slice outputs outside stage 3 of their read. ``eng_rsp_alt`` takes all eight ``alt_bucket``
@@ -449,7 +451,7 @@ changed, and from a timing run on the second and third databases at SS and FF.
        under ``stage3_lookup_read``.
      - None
      - None. The case works.
-     - ``insert_paths`` (searches from both tables at every level), review co-simulation (up to 64,187
+     - ``insert_paths`` (searches from both tables at every level), co-simulation against release 1.3 (``make r2-cosim``) (up to 64,187
        expansions a run)
    * - P-10
      - The specification gives ``u_alt_gate`` and the zero hash input as a search read only, but a search
@@ -460,5 +462,5 @@ changed, and from a timing run on the second and third databases at SS and FF.
      - Low
      - The specification says that the gate and the zero input follow every engine read of the slice's
        table, and that only lookups hold the hash tree still.
-     - ``insert_paths`` and the review co-simulation both fail on an RTL that loads only on reads of one
+     - ``insert_paths`` and the co-simulation against release 1.3 (``make r2-cosim``) both fail on an RTL that loads only on reads of one
        table (a moved key then misses).

@@ -831,6 +831,24 @@ corner, and the gate needs 40 ps of setup, so an enable path has about 1,000 - 3
 first layout, which is why the bank gate takes the superset above. The queue's port enables come from
 the queue's own registers through two gates and fit the budget.
 
+Checking the function against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's testbench is release 1.3's, unchanged. Beside it, ``make r2-cosim`` runs release 1.3 and
+release 2.0 side by side in Icarus on one random stimulus and compares every output of the block at every
+edge of ``core_clk`` and ``ring_clk``. The stimulus drives keys in up to two cycles of three with rare
+bursts of back-to-back keys, and inserts, deletes, modifies and the reserved opcode on the command port.
+On the ring it sends enumerates, register reads, MBIST starts and counter clears. In turn it pulses each
+reset alone and both together for 128 ns or longer, shifts for 40 cycles and plants stuck-at bits in the
+macros. Two runs of 130,000 core cycles of this mixed traffic (seeds 11 and 12) and two that fill the table
+without resets or MBIST (seeds 44 and 55) take about 150 s on four threads. A run fails on any mismatch,
+on a compile error, when it falls short of its cycle count, or when it misses an event that its kind must
+reach. The comparison pauses from the start of each shift to the end of the reset after it, because the
+RTL has no scan chains and the releases may differ there until the reset. The check sees only the RTL's
+ports, so it says nothing about the macro contents or the layout, counts an unknown value on both sides as
+equal, and does not reach a full stash under resets. ``make r2-cosim-case`` shows that it fails on a
+mutant whose table 1 other-bucket registers never load.
+
 Protocol model
 --------------
 

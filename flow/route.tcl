@@ -78,7 +78,16 @@ unset_dont_use $delay_cells
 # 2.6 ps by sign-off, where cmd_entry[109] held +1.5 ps at FF.
 set data_inputs [get_ports -filter "direction == input" {key_* cmd_*}]
 set_input_delay {*}[at_mean_arrival core_clk] -min -10 $data_inputs
-repair_timing -hold -hold_margin 12 -allow_setup_violations
+# A level may keep setup during hold repair. On release 2.0's first
+# layout the repair put an 81 ps delay cell on the output of a stash
+# register for the hold of one scan input, on the select of the engine's
+# key multiplexer, and took setup at SS from +1.2 to -74.5 ps. Endpoints
+# whose hold the repair then leaves short are mended by the ECO round.
+set hold_flags {-allow_setup_violations}
+if {[info exists ::env(ROUTE_HOLD_KEEPS_SETUP)] && $::env(ROUTE_HOLD_KEEPS_SETUP)} {
+  set hold_flags {}
+}
+repair_timing -hold -hold_margin 12 {*}$hold_flags
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $data_inputs
 set_dont_use $delay_cells
 global_route -start_incremental

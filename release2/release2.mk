@@ -102,6 +102,7 @@ signoff-r2: r2 r2-handoff
 	$(R2_MAKE) handoff-ir $(R2_CHECK_VARS) CHECKS_DIR=$(CURDIR)/$(R2_DIR)/checks \
 	  SIGNOFF_OUT=$(CURDIR)/$(R2_SIGNOFF_OUT) || status=1; \
 	$(PYTHON) tests/checks/cell_power.py --signoff $(R2_SIGNOFF_OUT) --max-mw $(R2_CELL_POWER_MAX) || status=1; \
+	$(MAKE) --no-print-directory r2-cosim || status=1; \
 	XCHECK_BUILD=$(CURDIR)/$(R2_DIR)/xcheck tests/xcheck/run_xcheck.sh sim/sram_fault_pkg.sv sim/ICGx1_ASAP7_75t_L.sv \
 	  sim/ICGx8DC_ASAP7_75t_L.sv \
 	  sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv $(R2_DIR)/checks/scan_shift/cells.v \
@@ -162,3 +163,38 @@ power-breakdown: power-breakdown-1.3 power-breakdown-2.0
 	  --out $(POWER_DIR)/compare_1ghz.txt
 	$(PYTHON) flow/power_breakdown.py compare $(POWER_DIR)/1.3_900mhz.json $(POWER_DIR)/2.0_900mhz.json \
 	  --out $(POWER_DIR)/compare_900mhz.txt
+
+# Co-simulation of release 1.3 and release 2.0
+# Both releases run side by side in Icarus on one random stimulus, and
+# every output is compared at every core and ring edge. Two runs of mixed
+# traffic with resets, shifts, MBIST and planted faults, and two that fill
+# the table, take about two and a half minutes on four threads.
+R2_COSIM_DIR := $(R2_DIR)/cosim
+R2_COSIM_RUNS := 11:mixed:130000 12:mixed:130000 44:fill:130000 55:fill:130000
+R2_COSIM_THREADS := 4
+R2_COSIM = COSIM_JOBS=$(R2_COSIM_THREADS) PYTHON=$(PYTHON) tests/cosim/run_cosim.sh $(ECO2_SRC)/rtl
+
+.PHONY: r2-cosim r2-cosim-case
+r2-cosim: eco2-src r2-src
+	$(R2_COSIM) $(R2_SRC)/rtl $(R2_COSIM_DIR)/release $(R2_COSIM_RUNS)
+
+# Run the co-simulation on a mutant of release 2.0, where it must fail
+# tests/cases/cosim_mutant.patch stops the other-bucket registers of
+# table 1 from loading, so searches from table 1 use stale buckets. Each
+# fill run stops at its tenth mismatch.
+R2_COSIM_MUTANT := $(R2_COSIM_DIR)/mutant
+
+r2-cosim-case: eco2-src r2-src
+	@echo "r2-cosim-case: patching a copy of release 2.0's RTL in $(R2_COSIM_MUTANT)"
+	@rm -rf $(R2_COSIM_MUTANT)
+	@mkdir -p $(R2_COSIM_MUTANT)/src
+	@cp -r $(R2_SRC)/rtl $(R2_COSIM_MUTANT)/src/
+	@patch -s -p1 -d $(R2_COSIM_MUTANT)/src < tests/cases/cosim_mutant.patch || \
+	  { echo "r2-cosim-case: FAIL, the mutant patch does not apply"; exit 1; }
+	@$(R2_COSIM) $(R2_COSIM_MUTANT)/src/rtl $(R2_COSIM_MUTANT)/run 44:fill:60000 55:fill:60000 \
+	  | tee $(R2_COSIM_MUTANT)/case.log && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "MISMATCH" $(R2_COSIM_MUTANT)/case.log; then \
+	  echo "r2-cosim-case: PASS, the co-simulation finds the mutant"; \
+	else \
+	  echo "r2-cosim-case: FAIL, the co-simulation did not report a mismatch on the mutant"; exit 1; \
+	fi

@@ -1,5 +1,13 @@
 # Stage settings of release 2.0
-# The grade's settings serve unchanged: the 1.000 ns synthesis period, the
-# core of release 1.x, the spare-cell plan and the 5 ps hold margin of the
-# ECO round.
+# The grade's settings serve: the 1.000 ns synthesis period, the core of
+# release 1.x, the spare-cell plan and the 5 ps hold margin of the ECO
+# round. One setting of the route stage is release 2.0's own.
 include grade1g/settings.mk
+
+# Hold repair before detailed routing keeps setup
+# Release 2.0's first global route met setup after its setup repair and
+# lost 75.7 ps to one hold cell at a shared register output. The ECO round
+# mends the hold that this repair leaves short (ECO_HOLD_MARGIN).
+ROUTE_HOLD_KEEPS_SETUP := 1
+
+export ROUTE_HOLD_KEEPS_SETUP
