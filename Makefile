@@ -24,7 +24,10 @@ ifneq ($(STAGE_SETTINGS),)
 include $(STAGE_SETTINGS)
 endif
 
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+# Each tool run reports its peak memory and time at the end of its log
+STAGE_TIME := /usr/bin/time -f "peak memory %M kB, %e s"
+export STAGE_TIME
+OPENROAD := $(STAGE_TIME) openroad -no_init -no_splash -threads $(THREADS) -exit
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
@@ -117,15 +120,19 @@ include tests/checks/checks.mk
 # Sign-off
 # Every release level that is handed over is built and judged: release 1.0
 # (the layout of the flow's stages and its ECO round), release 1.1 (ECO 1
-# on that layout) and the 1 GHz grade (its own layout of release 1.1's RTL,
-# grade1g/grade1g.mk). Each level's command and own checks all run, and
-# the target fails where any fails. The layout of release 1.0 and the
-# grade's layout and views do not depend on each other, so they are built
-# side by side, each at its own pinned thread count. Release 1.0 and the
-# grade are then judged side by side, while ECO 1's layout, which the
-# grade's frozen check reads, is built. The levels derived from those
-# layouts (signoff-derived, ECO 1 and those that the ECO files add) are
-# built and judged last, two at a time.
+# on that layout), the 1 GHz grade (its own layout of release 1.1's RTL,
+# grade1g/grade1g.mk), release 1.3 (ECO 2 on the grade's layout) and
+# release 2.0 (its own layout, release2/release2.mk). Each level's command
+# and own checks all run, and the target fails where any fails.
+# A detailed route takes about 20 GB, and a sign-off run about half of
+# that, so no more than two routes, or one route and one sign-off run, share
+# the machine. The layouts of release 1.0 and of the grade are built side by
+# side first. Release 2.0's layout is then built while release 1.0 and the
+# grade are judged one after the other (ECO 1's layout, which the grade's
+# frozen check reads, is built on the way). The levels derived from those
+# layouts (signoff-derived: ECO 1 and those that the ECO and release files
+# add) are judged last, two at a time. Each tool run ends its log with its
+# peak memory and time.
 # The run stops after any step in which a tracked file of the checkout
 # changed. Each step's make reads the rules and sums the stage inputs
 # again, so a checkout moved during the run builds a stage a second time
@@ -135,13 +142,23 @@ CHECKOUT_SUM := git ls-files -z | xargs -0 sha256sum | sha256sum
 signoff:
 	@status=0; \
 	checkout=$$($(CHECKOUT_SUM)); \
-	for step in signoff-layouts "signoff-release signoff-grade1g" signoff-derived; do \
+	for step in signoff-layouts "signoff-first r2-handoff" signoff-derived; do \
+	  echo "signoff: step $$step started at $$(date +%T)"; \
 	  $(MAKE) --no-print-directory -k -j2 $$step || status=1; \
+	  echo "signoff: step $$step ended at $$(date +%T)"; \
 	  if [ "$$($(CHECKOUT_SUM))" != "$$checkout" ]; then \
 	    echo "signoff: the checkout changed during $$step, so the run stops; start a new run" >&2; \
 	    exit 1; \
 	  fi; \
 	done; \
+	exit $$status
+
+# Judge release 1.0 and the grade one after the other
+.PHONY: signoff-first
+signoff-first:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-grade1g || status=1; \
 	exit $$status
 
 .PHONY: signoff-derived
@@ -157,7 +174,7 @@ signoff-layouts: eco grade1g-handoff
 # shift check writes.
 signoff-release: eco check-power-sources $(HANDOFF_STAMP)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(STAGE_TIME) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-ir || status=1; \
 	tests/xcheck/run_xcheck.sh sim/sram_fault_pkg.sv sim/ICGx1_ASAP7_75t_L.sv sim/fakeram_256x128.sv \

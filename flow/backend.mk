@@ -48,7 +48,7 @@ $(FINAL_ODB): $(PNR_DIR)/finish.key
 # result depends on the thread count, which is the flow's own, and the
 # swap moves no wire, so the rerouted layout's SPEF serves 7_eco.
 ECO_THREADS := $(THREADS)
-ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+ECO_OPENROAD := $(STAGE_TIME) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 define run_eco
 	@echo "$(1): openroad flow/$(1).tcl on $(3) $(4)"

@@ -105,7 +105,7 @@ G1_CHECKS := $(G1_DIR)/checks
 signoff-grade1g: eco1 grade1g grade1g-handoff
 	@status=0; \
 	$(G1_MAKE) check-power-sources || status=1; \
-	signoff run $(G1_CONFIG) -j $(THREADS) --out $(G1_SIGNOFF_OUT) || status=1; \
+	$(STAGE_TIME) signoff run $(G1_CONFIG) -j $(THREADS) --out $(G1_SIGNOFF_OUT) || status=1; \
 	$(G1_MAKE) own-checks SIGNOFF_OUT=$(CURDIR)/$(G1_SIGNOFF_OUT) || status=1; \
 	$(G1_MAKE) handoff-ir SIGNOFF_OUT=$(CURDIR)/$(G1_SIGNOFF_OUT) || status=1; \
 	XCHECK_BUILD=$(CURDIR)/$(G1_DIR)/xcheck tests/xcheck/run_xcheck.sh sim/sram_fault_pkg.sv sim/ICGx1_ASAP7_75t_L.sv \

@@ -67,11 +67,13 @@ r2: $(R2_STAGE_DEPS)
 # The views and the 1 GHz constraints are written in release 2.0's folder
 # by the release's rule; the 900 MHz constraints of every mode are written
 # here, where constraints/ holds release 1.x's.
+handoff: r2-handoff
+
 r2-handoff: r2
 	$(R2_MAKE) build/handoff/views.done
 	$(MAKE) --no-print-directory $(R2_HANDOFF)/900mhz/sdc.done
 
-$(R2_HANDOFF)/900mhz/sdc.key: $(R2_HANDOFF)/views.done FORCE
+$(R2_HANDOFF)/900mhz/sdc.key: FORCE
 	$(call write_key,$@,$(call handoff_sdc_inputs,$(R2_PNR),constraints))
 
 $(R2_HANDOFF)/900mhz/sdc.done: $(R2_HANDOFF)/900mhz/sdc.key
@@ -96,7 +98,7 @@ R2_CHECK_VARS = CHECK_ODB=$(CURDIR)/$(R2_PNR)/7_eco.odb SCAN_CHAINS=$(CURDIR)/$(
 signoff-r2: r2 r2-handoff
 	@status=0; \
 	$(R2_MAKE) check-power-sources || status=1; \
-	signoff run $(R2_CONFIG) -j $(THREADS) --out $(R2_SIGNOFF_OUT) || status=1; \
+	$(STAGE_TIME) signoff run $(R2_CONFIG) -j $(THREADS) --out $(R2_SIGNOFF_OUT) || status=1; \
 	$(R2_MAKE) own-checks $(R2_CHECK_VARS) CHECKS_DIR=$(CURDIR)/$(R2_DIR)/checks \
 	  SIGNOFF_OUT=$(CURDIR)/$(R2_SIGNOFF_OUT) || status=1; \
 	$(R2_MAKE) handoff-ir $(R2_CHECK_VARS) CHECKS_DIR=$(CURDIR)/$(R2_DIR)/checks \
@@ -112,13 +114,15 @@ signoff-r2: r2 r2-handoff
 signoff-r2-900: r2
 	@status=0; \
 	$(R2_MAKE) check-power-sources || status=1; \
-	signoff run $(R2_CONFIG_900) -j $(THREADS) --out $(R2_SIGNOFF_OUT_900) || status=1; \
+	$(STAGE_TIME) signoff run $(R2_CONFIG_900) -j $(THREADS) --out $(R2_SIGNOFF_OUT_900) || status=1; \
 	for check in vt-mix clock-trees scan-shift ir-map; do \
 	  $(MAKE) --no-print-directory $$check $(R2_CHECK_VARS) CHECKS_DIR=$(R2_DIR)/checks_900 \
 	    SIGNOFF_OUT=$(R2_SIGNOFF_OUT_900) || { echo "own-checks: $$check FAIL"; status=1; }; \
 	done; \
 	$(PYTHON) tests/checks/cell_power.py --signoff $(R2_SIGNOFF_OUT_900) --max-mw $(R2_CELL_POWER_MAX_900) || status=1; \
 	exit $$status
+
+signoff-derived: signoff-r2 signoff-r2-900
 
 # Run the standard-cell power check on release 1.3's figures, where it must fail
 # tests/cases/cell_power_1_3 holds the power figures of release 1.3's

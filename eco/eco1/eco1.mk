@@ -63,7 +63,7 @@ ECO1_PNR := $(ECO1_DIR)/nadir_emt
 ECO1_NETLIST_ODB := $(ECO1_PNR)/8_0_eco1_netlist.odb
 ECO1_ODB := $(ECO1_PNR)/7_eco.odb
 ECO1_THREADS := 8
-ECO1_OPENROAD := openroad -no_init -no_splash -threads $(ECO1_THREADS) -exit
+ECO1_OPENROAD := $(STAGE_TIME) openroad -no_init -no_splash -threads $(ECO1_THREADS) -exit
 
 .PHONY: eco1 eco1-handoff
 eco1: $(ECO1_ODB)
@@ -122,7 +122,7 @@ ECO1_CHECK_VARS := CHECK_ODB=$(ECO1_ODB) SCAN_CHAINS=$(ECO1_PNR)/scan_chains.tsv
 .PHONY: signoff-eco1
 signoff-eco1: eco1 eco1-synth eco1-handoff check-power-sources
 	@status=0; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(STAGE_TIME) signoff run $(ECO1_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory handoff-ir $(ECO1_CHECK_VARS) || status=1; \
 	XCHECK_BUILD=$(CURDIR)/$(ECO1_DIR)/xcheck tests/xcheck/run_xcheck.sh sim/sram_fault_pkg.sv sim/ICGx1_ASAP7_75t_L.sv \

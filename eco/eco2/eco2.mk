@@ -69,7 +69,7 @@ ECO2_PNR := $(ECO2_DIR)/nadir_emt
 ECO2_START := $(G1_PNR)/7_eco.odb
 ECO2_ODB := $(ECO2_PNR)/7_eco.odb
 ECO2_THREADS := 8
-ECO2_OPENROAD := openroad -no_init -no_splash -threads $(ECO2_THREADS) -exit
+ECO2_OPENROAD := $(STAGE_TIME) openroad -no_init -no_splash -threads $(ECO2_THREADS) -exit
 
 .PHONY: eco2 eco2-handoff
 eco2: $(ECO2_ODB)
@@ -153,7 +153,7 @@ ECO2_CHECK_VARS = CHECK_ODB=$(CURDIR)/$(ECO2_ODB) SCAN_CHAINS=$(CURDIR)/$(ECO2_P
 signoff-eco2: eco2 eco2-src eco2-synth eco2-handoff
 	@status=0; \
 	$(G1_MAKE) check-power-sources || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	$(STAGE_TIME) signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
 	$(G1_MAKE) own-checks $(ECO2_CHECK_VARS) CHECKS_DIR=$(CURDIR)/$(ECO2_DIR)/checks \
 	  SIGNOFF_OUT=$(CURDIR)/$(ECO2_SIGNOFF_OUT) || status=1; \
 	$(G1_MAKE) handoff-ir $(ECO2_CHECK_VARS) CHECKS_DIR=$(CURDIR)/$(ECO2_DIR)/checks \
@@ -166,7 +166,7 @@ signoff-eco2: eco2 eco2-src eco2-synth eco2-handoff
 signoff-eco2-900: eco2 eco2-src eco2-synth
 	@status=0; \
 	$(G1_MAKE) check-power-sources || status=1; \
-	signoff run $(ECO2_CONFIG_900) -j $(THREADS) --out $(ECO2_SIGNOFF_OUT_900) || status=1; \
+	$(STAGE_TIME) signoff run $(ECO2_CONFIG_900) -j $(THREADS) --out $(ECO2_SIGNOFF_OUT_900) || status=1; \
 	for check in vt-mix clock-trees scan-shift ir-map; do \
 	  $(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARS) CHECKS_DIR=$(ECO2_DIR)/checks_900 \
 	    SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT_900) || { echo "own-checks: $$check FAIL"; status=1; }; \
