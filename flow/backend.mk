@@ -58,7 +58,7 @@ define run_eco
 endef
 
 $(PNR_DIR)/eco.key: $(FINAL_ODB) FORCE
-	$(call write_key,$@,$(FINAL_ODB) flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_modes.tcl flow/eco_reroute.tcl flow/eco.tcl flow/clock_report.tcl flow/stream_gds.py flow/platform.tcl constraints/func.sdc constraints/shift.sdc,ECO_HOLD_MARGIN)
+	$(call write_key,$@,$(FINAL_ODB) flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_modes.tcl flow/eco_reroute.tcl flow/eco.tcl flow/clock_report.tcl flow/stream_gds.py flow/platform.tcl constraints/func.sdc constraints/shift.sdc,ECO_HOLD_MARGIN ECO_ROUTE_RETRIES)
 
 $(ECO_ODB): $(PNR_DIR)/eco.key
 	$(call run_eco,eco_extract,7_0_eco_extract,6_final)

@@ -286,7 +286,43 @@ puts "ECO reroute: [dict size $touched] nets unrouted, listed in $out_dir/7_1_ec
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $out_dir/7_1_eco_route_congestion.rpt
 step_done "global route"
-detailed_route -output_drc $out_dir/7_1_eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+# A level may route again after DRT-1231
+# The router stops when a pin in one of its workers has no access point,
+# also on a net that the round did not touch: on release 2.0's first layout
+# a stash register's scan input, 11 um from the nearest new cell, stopped
+# the route in its third pass. A level that names ECO_ROUTE_RETRIES then
+# unroutes the signal nets of that pin's cell and routes again, as often as
+# it names.
+set retries 0
+if {[info exists ::env(ECO_ROUTE_RETRIES)]} {
+  set retries $::env(ECO_ROUTE_RETRIES)
+}
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/7_1_eco_route_drc.rpt -droute_end_iter 20 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= $retries || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set cell [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$cell eq "NULL"} {
+    error "ECO reroute: no cell for $pin_name"
+  }
+  set freed 0
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+    incr freed
+  }
+  puts "ECO reroute: DRT-1231 on $pin_name, $freed nets of its cell unrouted, routing again"
+}
 set violations 0
 if {[file exists $out_dir/7_1_eco_route_drc.rpt]} {
   set channel [open $out_dir/7_1_eco_route_drc.rpt]

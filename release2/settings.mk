@@ -11,3 +11,10 @@ include grade1g/settings.mk
 ROUTE_HOLD_KEEPS_SETUP := 1
 
 export ROUTE_HOLD_KEEPS_SETUP
+
+# The ECO round routes again after DRT-1231
+# Its route stopped twice on one scan input that no touched net reaches;
+# see ECO_ROUTE_RETRIES in flow/eco_reroute.tcl.
+ECO_ROUTE_RETRIES := 3
+
+export ECO_ROUTE_RETRIES

@@ -49,6 +49,17 @@ e2_record   cc9fae7~ sign-off     +15.9    0        +7.3      0         0       
 e2_900_rec  cc9fae7~ sign-off 900 +126.9   0        +7.3      0         0       4,492      015_eco2.rst
 signoff_r8  5c07997  sign-off     +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 signoff_r9  9b35767  sign-off     +15.9    0        +7.3      0         0       4,492      015_eco2.rst
+r2_place    96dc4c8~ placement    +105.7   0        not run   not run   n/a     not read   017_release_2_0.rst
+r2_cts1     96dc4c8~ clock tree   -36.1    -354.0   +7.5      n/a       n/a     not read   017_release_2_0.rst
+r2_cts2     96dc4c8~ clock tree   -37.8    -57.9    +8.3      n/a       n/a     not read   017_release_2_0.rst
+r2_cts3     96dc4c8~ clock tree   +21.4    0        +7.0      n/a       n/a     not read   017_release_2_0.rst
+r2_cts4     96dc4c8~ clock tree   stopped  stopped  stopped   n/a       n/a     not read   017_release_2_0.rst
+r2_cts5     96dc4c8  clock tree   +14.3    0        +8.5      n/a       n/a     not read   017_release_2_0.rst
+r2_grt1     96dc4c8  global route -74.5    -2,259.0 +12.0     0         n/a     not read   017_release_2_0.rst
+r2_route    09111cf  routed       -9.7     -37.2    -0.4      0         0       not read   017_release_2_0.rst
+r2_power    09111cf  sign-off     -9.7     n/a      -0.4      n/a       n/a     n/a        017_release_2_0.rst
+r2_eco1     09111cf  ECO reroute  stopped  stopped  stopped   n/a       stopped not read   017_release_2_0.rst
+r2_eco2     09111cf~ ECO reroute  stopped  stopped  stopped   n/a       stopped not read   017_release_2_0.rst
 release_1_3 5c07997  release bars +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
@@ -98,3 +109,11 @@ the pin-access check, with which ``make eco2`` wrote the same layout byte for by
 to cc9fae7 and 5c07997 before its second and third steps; its row gives ECO 2's figures at 1 GHz, and the
 figures of the other levels equal their release runs'. ``signoff_r9`` is ``make signoff`` again in that clone at
 9b35767, in which no stage ran again.
+
+The rows from ``r2_place`` on are release 2.0's layout, built by ``make r2`` in ``build/release2/root``.
+``r2_cts1`` to ``r2_cts5`` are five builds of the clock tree on the stage's own estimates, each with one
+change of the macro hang or the gate enables; ``r2_cts4`` stopped in its report after the stage script
+was edited under it. ``r2_grt1`` stopped before detailed routing, below the stage's -25 ps limit.
+``r2_route`` is the flow's extraction of the finished layout, and ``r2_power`` ``signoff run --only
+power,ir,slack`` on it at both clocks, with a configuration that names ``6_final``. ``r2_eco1`` and
+``r2_eco2`` are the ECO round's whole-die and held-net routes, both stopped by DRT-1231.

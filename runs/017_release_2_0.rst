@@ -1,0 +1,126 @@
+Release 2.0 layout
+==================
+
+Release 2.0 is release 1.3's function with the clock gates of the specification's "Release 2.0" section
+(``release2/rtl.patch``), laid out anew at 1.000 ns in release 1.3's outline, pins and bumps with the
+release's stage scripts and the grade's settings (``make r2``, in ``build/release2/root``). This record
+gives the runs that decided the layout, the power before and after, and the sign-off at both clocks.
+
+Synthesis and placement
+-----------------------
+
+The patched RTL synthesizes to 24,620 logic cells at 1,000 ps, 934 more than release 1.3's 23,686: the 832
+AND gates that hold the other-bucket hash input at zero on lookups, 27 clock gates and their enables.
+Placement (``r2_place``) met setup with +105.7 ps at SS on ideal clocks (the grade: +125.6 ps).
+
+Clock tree
+----------
+
+The tree was built five times before routing (``r2_cts1`` to ``r2_cts5``); each build changed one thing.
+
+``r2_cts1`` hung each macro's gate, with the macro buffer after it, on a tap by the release's rule: the
+latest tap whose arrival leaves the lead, moved earlier while a lead is short. Every gated macro ended on
+the one earliest tap (51.8 ps at FF), whose net then carried ten far gates, and the leads fell short::
+
+    CTS: g_bank\[2\].u_bank.u_ram leads its registers by 13.0 ps at fast, 31.1 ps at slow
+    CTS: u_insert_engine.u_search_queue.u_sram_queue.u_ram leads its registers by -9.2 ps at fast, 2.0 ps at slow
+
+Gate and buffer took about 38 ps at FF, and the wire from the root to the far banks 40 to 53 ps. The gate
+enables also missed setup by up to 37.8 ps at SS, because the gate's clock pin sits near the root, about
+260 ps ahead of the registers that launch the enable, and the macro enable passes the grant, the clear and
+the BIST select::
+
+    g_bank[4].u_bank.u_ram_gate.u_icg/ENA (ICGx1_ASAP7_75t_L) 1048.30 1086.10  -37.80 (VIOLATED)
+
+``r2_cts2`` chose each gate's tap by trial among the taps early enough to give the lead, measuring the
+lead of each. The leads rose to 47 to 70 ps for the banks and 32.3 ps for the queue, but the gate enables
+still failed. ``r2_cts3`` took the bank gates' enable from registers alone (a superset of the bank enable,
+specification "Clock gates"), after which setup met with +21.4 ps, but a new placement left bank 2 at
+40.6 ps. A trial on the third tree showed that a feeder buffer from the tap only adds its own delay, and
+that one ICGx8DC driving the macro pin gains 8 to 11 ps over an ICGx1 and a BUFx8 (bank 2: 42.3 to
+53.0 ps). ``r2_cts4`` used that, and ``r2_cts5`` ran the trial in two rounds, since a hang loads its tap
+and moves the registers: banks 56.4 to 76.9 ps and the queue 44.5 ps at FF, setup +14.3 ps at SS, hold
++8.5 ps at FF, 2,075 hold cells (the grade: 2,139).
+
+Global route
+------------
+
+The first global route (``r2_grt1``) met setup after its setup repair (+1.2 ps) and then lost it in the
+hold repair, which may break setup in the release's flow::
+
+    Route at global route: slow setup WNS -74.5 ps TNS -2259.0 ps, hold WNS 14.8 ps TNS 0.0 ps
+    Error: route.tcl, 103 setup WNS -74.5 ps at global route is below -25.0 ps, detailed routing is not started
+
+One 81 ps delay cell, placed on the output of ``stash_read_slot[1]`` for the hold of a scan input that it
+feeds, sat on the select of the engine's key multiplexer, ahead of 104 failing endpoints. Release 2.0 sets
+``ROUTE_HOLD_KEEPS_SETUP`` (``release2/settings.mk``), so that this repair may not break setup; the ECO
+round mends the hold left short. The second global route (``r2_grt2``) read -13.3 ps at SS (the grade:
+-21.9 ps) with 258 hold cells and went on.
+
+Routing, finishing and the ECO round
+------------------------------------
+
+Detailed routing took 3,077 s at 8 threads and ended with 0 violations (``r2_route``). The finished layout
+read -9.7 ps of setup at SS in the functional mode (TNS -37.2 ps) and -0.4 ps of hold at FF, on three scan
+inputs under the ECO round's 5 ps margin (``eng_req_key[92]``, ``eng_req_key[89]``,
+``u_stash.entry_key[420]``). The ECO round put an HB1xp67 in front of each, and its reroute of the 134
+touched nets then stopped in the router's third pass::
+
+    [ERROR DRT-1231] Pin u_stash.entry_key\[920\]$_DFF_P_/SI does not have access point
+    Error: eco_reroute.tcl, 289 DRT-1231
+
+The pin is on a net that the round does not touch, driven by a hold cell of the route stage 11 um from
+the nearest new cell. The same stop came with every untouched net held as special wires, the method of
+ECO 1 and ECO 2 (``r2_eco2``, 1,051 and 480 markers after the first two passes against 311 and 32 in
+ECO 2's route), so that route was not kept. A slower launching register was not an option: the three
+registers keep 274 to 758 ps of setup, but the flow reads LVT and SLVT cells alone, and adding RVT would
+change what the resizer of every level may pick. Release 2.0 sets ``ECO_ROUTE_RETRIES``: after DRT-1231
+the round unroutes the signal nets of the named pin's cell and routes again.
+
+Power
+-----
+
+Sign-off's power and IR checks ran on the finished layout before the ECO round, whose three delay cells and
+Vt swap leave the power within a few microwatts (``r2_power``, ``signoff run --only power,ir,slack`` with a
+configuration that names ``6_final``). The breakdown of both releases is ``make power-breakdown``:
+
+=================== ========== ========== ======= ========== ========== =======
+Group (mW)          1.3, 1 GHz 2.0, 1 GHz Change  1.3, 900   2.0, 900   Change
+=================== ========== ========== ======= ========== ========== =======
+Nine macros         30.804     20.620     -33.1%  27.847     18.630     -33.1%
+Clock network       1.776      2.029      +14.3%  1.599      1.826      +14.2%
+Registers           2.597      2.300      -11.4%  2.336      2.069      -11.4%
+Logic               5.839      4.955      -15.1%  5.256      4.455      -15.2%
+Standard cells      10.211     9.283      -9.1%   9.191      8.350      -9.1%
+Total               41.015     29.902     -27.1%  37.038     26.980     -27.2%
+=================== ========== ========== ======= ========== ========== =======
+
+Both total targets are met with room (34.8 mW and 31.4 mW). The standard cells miss their target of 10%
+below release 1.3 by 0.093 mW at 1 GHz (9.283 against 9.190 mW) and by 0.078 mW at 900 MHz (8.350
+against 8.272 mW). Static IR drop at the peak of the new workload is 1.16% (8.1 mV) at 1 GHz and 1.04% at
+900 MHz, from 1.50% and 1.35% in release 1.3.
+
+By unit at 1 GHz, the search queue falls from 5.631 to 0.799 mW and each bank by 19 to 21%. The clock root
+falls by 20.5% (1.245 to 0.989 mW), the lookup front by 2.4% and the stash by 1.4%.
+
+What each change gave, read from the lines of the breakdown at 1 GHz:
+
+========================================= ============== ============== ===============================
+Change                                    Line           1.3 to 2.0     Note
+========================================= ============== ============== ===============================
+Macro clock gates                         Macro clock    26.90 to       Idle edges 9.63 to 0 mW, an
+                                          pins           17.29 mW       estimate on the kit's views
+Hash input held at zero on lookups        Logic to       1.601 to       The 832 AND gates toggle with
+                                          alt_bucket     1.132 mW       the read data they hold off
+Slice and stage 1 registers behind gates  Registers on   1.578 to       880 to 544 registers
+                                          the root       0.887 mW
+Macro gates in place of the macro         Clock network  1.776 to       The ten ICGx8DC draw 0.119 mW
+buffers, 27 new gates                                    2.029 mW
+========================================= ============== ============== ===============================
+
+The standard cells gain 1.68 mW in registers and logic and lose 0.25 mW in the clock network. Two lines
+fell short of the estimate in the specification: the AND gates in front of the hash trees draw power
+themselves, since their inputs follow the read data, so the hash logic saved 0.47 mW rather than about
+1.4 mW; and the clock network grew, because ten strong gates and 27 gate roots replace nine buffers.
+The key pins (0.348 mW) and the command registers (0.144 mW) are now the largest registers clocked in every
+cycle, and the stash compare (0.944 mW) the second largest logic line.

@@ -5,7 +5,9 @@ ways over eight 256 x 128 SRAM banks, one lookup a cycle with hit and a 16-bit a
 the key, and an insertion engine with a three-level breadth-first displacement search, a move sequencer and a
 twelve-entry stash. It is built in ASAP7 at 900 MHz and placed 64 times on the switch, and as a 1 GHz grade
 (release 1.2) that drops into the same 64 places. Release 1.3 is the grade's layout with a metal-only fix
-made from its spare cells, signed off at both clocks.
+made from its spare cells, signed off at both clocks. Release 2.0, a new layout of release 1.3's function
+with gated macro and register clocks for less power, is being closed and is not signed off yet (see
+"Release 2.0" below).
 
 ![Routed layout of the 1 GHz grade, which release 1.3 changes in the metal of 36 nets](runs/layout_1ghz.png)
 
@@ -19,6 +21,7 @@ Every release is signed off. [doc/releases.rst](doc/releases.rst) gives the hist
 | 1.1 | c936e5f | ECO 1: parity of every word a lookup reads sets `result_error` and counts in LOOKUP_ERRORS | `make signoff` (`signoff_r6`) and `--release` (`release_1_1`): SIGNOFF PASS |
 | 1.2 | f9b4496 | The 1 GHz grade: release 1.1 at a 1.000 ns core clock in the same outline and pins, with spare cells | `make signoff` of all three levels (`signoff_r7`) and `--release` (`release_1_2`): SIGNOFF PASS |
 | 1.3 | 5c07997 | ECO 2 in metal on the grade's layout: a way with odd parity is never free, for 1 GHz and 900 MHz | `make signoff` of all five configurations (`signoff_r8`, `signoff_r9`) and `--release` (`release_1_3`): SIGNOFF PASS |
+| 2.0 | not released | Release 1.3's function with clock gates on the nine macros and the idle register groups, one new layout for 1 GHz and 900 MHz | not signed off |
 
 ## Targets and results
 
@@ -62,7 +65,7 @@ column names the sign-off check, own check, bench run or script behind a row.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of ECO 1 and ECO 2 (ECO 2's at 1.0 ns), `--only lock,design,bench` on the 1 GHz grade (its bench at 1.0 ns; its RTL is 1.1's), the flow through placement of release 1.0 and of the grade, `signoff run --early` on each placed database and the floorplan and scan check on each. `.ci/run` calls it. |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on release 2.0's sources, `--only lock,design,bench` on the patched sources of ECO 1 and ECO 2 (ECO 2's at 1.0 ns), the flow through placement of release 1.0 and of release 2.0, `signoff run --early` on each placed database, the floorplan and scan check on each, and the case in which the standard-cell power check must fail. The frozen levels between 1.0 and 2.0 keep their bench alone, and the grade's placement is left to `make signoff`, since release 2.0's runs the same stage scripts and settings. `.ci/run` calls it. |
 | `make bench`, `make model` | The twelve testbench runs in Verilator, and the Murphi models of the move sequence and the move step search on the RTL (rumur and Verilator, outside CI) |
 | `make synth`, `make place`, `make route`, `make finish` | The flow stage by stage, each saving a database under `build/nadir_emt/`. A stage runs again when the content of its inputs changes, not their dates, and `build/` may be a link to a cache folder |
 | `make eco` | The ECO round on the finished layout: delay cells where hold in either mode is under 10 ps, a reroute of their nets and their neighbours' alone, then a swap of LVT cells to SLVT on setup paths and slow nets (`runs/008_eco_reroute.rst`); sign-off judges its layout |
@@ -83,6 +86,28 @@ column names the sign-off check, own check, bench run or script behind a row.
 | `signoff/`, `views/` | Sign-off configuration, the locked limits, the bump feed points and the list of open items; the committed hand-off views of release 1.0, and under `views/eco1/`, `views/grade1g/` and `views/eco2/` those of releases 1.1, 1.2 and 1.3 |
 | `doc/`, `runs/` | Specification, interface, design review, integration notes, release history; table of runs, a record of each run that decided something, pictures and report excerpts |
 
+## Release 2.0
+
+Release 2.0 is release 1.3's function, cycle for cycle at every port, with clock gates in front of the nine
+macro clock pins and of the bank slice and stage 1 registers, and the other-bucket hash input held at zero
+on lookups (specification, "Release 2.0"). Its sources are release 1.3's patched copy with one more patch,
+`release2/rtl.patch`, which is all that it changes against 1.3; `make r2-src` writes them to
+`build/release2/src`. Its layout is built by `make r2` in `build/release2/root` with the release's stage
+scripts, the grade's settings and `release2/settings.mk`, and `signoff/nadir_emt_r2.toml` and
+`nadir_emt_r2_900.toml` judge it at 1.000 ns and 1.111 ns. `make power-breakdown` breaks the power of
+release 1.3 and 2.0 down by group, unit and register (`runs/016_power_breakdown.rst`), and `make r2-cosim`
+compares both releases' RTL at every port.
+
+| Target | Limit | Release 2.0 so far (`runs/017_release_2_0.rst`) |
+|---|---|---|
+| Power on the sustained run, TT | 34.8 mW at 1.000 ns, 31.4 mW at 1.111 ns | 29.9 mW and 27.0 mW on the finished layout before the ECO round (`r2_power`); macros' part an estimate on the kit's views |
+| Standard cells' power | 10% below release 1.3: 9.190 mW and 8.272 mW | 9.283 mW and 8.350 mW (`r2_power`): missed by 1%, see Open |
+| Bench, coverage, mutants | every run passes | 12 runs pass at 1.0 ns; 99.8% lines, 98.9% branches; mutants 29 of 30 and 19 of 20 (CI) |
+| Co-simulation with release 1.3 | every output equal in every cycle | 4 runs of 130,000 core cycles, no difference (`make r2-cosim`) |
+| Macro clock lead at FF | banks 45 ps, queue 20 ps | 56.4 to 76.9 ps and 44.5 ps after the tree (`r2_cts5`) |
+| Setup at SS, hold at FF | at least 0 | -9.7 ps and -0.4 ps on the finished layout, before the ECO round, which stopped with DRT-1231 |
+| Static IR drop at peak | 2.4% at 1 GHz | 1.16% (`r2_power`) |
+
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
@@ -91,6 +116,13 @@ Python 3 and, for `make model`, rumur from Debian and Verilator. The ASAP7 platf
 `$FLOW_HOME/platforms/asap7`.
 
 ## Open
+
+Release 2.0 is not signed off. Its ECO round, which mends the last hold and swaps Vt on the last setup
+paths, stopped with DRT-1231 on a pin that it did not touch, in both the whole-die and the held-net route;
+the round now unroutes the nets of the named pin's cell and routes again. Its standard cells miss their
+10% target by 1% (9.283 against 9.190 mW at 1 GHz) on the first layout: the AND gates that hold the hash
+input draw power of their own and the clock network grew. The stash compare, which follows every lookup
+while the stash is empty on the sustained run, is the next line to remove.
 
 Nothing is open in `signoff/pending`, which holds no `tool:` row. These items of release 1.3 stay open, and
 [doc/releases.rst](doc/releases.rst) gives each with its figures and cause:
