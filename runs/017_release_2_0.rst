@@ -124,3 +124,14 @@ themselves, since their inputs follow the read data, so the hash logic saved 0.4
 1.4 mW; and the clock network grew, because ten strong gates and 27 gate roots replace nine buffers.
 The key pins (0.348 mW) and the command registers (0.144 mW) are now the largest registers clocked in every
 cycle, and the stash compare (0.944 mW) the second largest logic line.
+
+The next attempt at the standard-cell target
+--------------------------------------------
+
+The sustained run keeps the stash empty through its steady window (``stash_count`` reads 0 there), yet the
+stash compare draws 0.944 mW, because its twelve comparators follow the compare key at every lookup. Holding
+the compared key at zero while the stash is empty removes that line without a change of function, since
+every match is masked by its slot's occupancy. A trial of that change (``r2s``, not committed) passed the
+twelve bench runs and synthesized to 25,319 cells, but its clock tree read -58.2 ps at SS, on the queue's
+write data behind an 80 ps hold cell that the tree stage's hold repair put on the output of
+``mbist_busy``, and bank 4 led by 44.1 ps, under its floor. It was not routed in this session.
