@@ -87,7 +87,12 @@ set hold_flags {-allow_setup_violations}
 if {[info exists ::env(ROUTE_HOLD_KEEPS_SETUP)] && $::env(ROUTE_HOLD_KEEPS_SETUP)} {
   set hold_flags {}
 }
-repair_timing -hold -hold_margin 12 {*}$hold_flags
+# A level may also ask for more hold margin here, in ps.
+set hold_margin 12
+if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
+  set hold_margin $::env(ROUTE_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_flags
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $data_inputs
 set_dont_use $delay_cells
 global_route -start_incremental

@@ -10,7 +10,15 @@ include grade1g/settings.mk
 # mends the hold that this repair leaves short (ECO_HOLD_MARGIN).
 ROUTE_HOLD_KEEPS_SETUP := 1
 
-export ROUTE_HOLD_KEEPS_SETUP
+# Hold repair before detailed routing keeps 20 ps
+# On the first layout three scan inputs that met 12 ps at global route read
+# -0.4 to +3.0 ps at FF on the routed extraction, and the ECO round's
+# reroute of their delay cells could not finish (DRT-1231, then 473 spacing
+# markers of clock nets that it keeps). With more room here the round has
+# no delay cell to place and swaps Vt alone.
+ROUTE_HOLD_MARGIN := 20
+
+export ROUTE_HOLD_KEEPS_SETUP ROUTE_HOLD_MARGIN
 
 # The ECO round routes again after DRT-1231
 # Its route stopped twice on one scan input that no touched net reaches;
