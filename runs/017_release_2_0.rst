@@ -77,6 +77,24 @@ registers keep 274 to 758 ps of setup, but the flow reads LVT and SLVT cells alo
 change what the resizer of every level may pick. Release 2.0 sets ``ECO_ROUTE_RETRIES``: after DRT-1231
 the round unroutes the signal nets of the named pin's cell and routes again.
 
+That run (``r2_eco3``) met the same stop in the third pass, unrouted the four signal nets of
+``u_stash.entry_key[920]`` and routed again, but its twenty passes ended at 473 markers after 3,709 s,
+460 of them metal spacing between clock nets and the rails on M1 and M2 at clock-gate and clock-buffer
+pins::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_g_bank\[5\].u_slice.alt_clk net:VSS
+        bbox = (73.7820, 10.2330) - (73.8180, 10.2510) on Layer M1
+    ECO reroute: 473 violations after detailed routing
+
+The round keeps every clock wire as it stands, and the router could not clear them around those pins; the
+first two runs showed the same count (482) before they stopped. The cause of these markers, which the
+route stage's own detailed route did not report, was not found in this session. The three endpoints could
+not be mended without new cells either: a slower launching register needs RVT cells, which the flow does
+not read, and an SLVT capture register took hold further down (-0.4 to -2.9 ps at FF on
+``eng_req_key[92]``). Release 2.0 therefore asks the route stage for more hold margin
+(``ROUTE_HOLD_MARGIN``, 20 ps in ``release2/settings.mk``), so that the ECO round has no cell to place.
+
 Power
 -----
 

@@ -60,6 +60,7 @@ r2_route    09111cf  routed       -9.7     -37.2    -0.4      0         0       
 r2_power    09111cf  sign-off     -9.7     n/a      -0.4      n/a       n/a     n/a        017_release_2_0.rst
 r2_eco1     09111cf  ECO reroute  stopped  stopped  stopped   n/a       stopped not read   017_release_2_0.rst
 r2_eco2     09111cf~ ECO reroute  stopped  stopped  stopped   n/a       stopped not read   017_release_2_0.rst
+r2_eco3     4f938d5  ECO reroute  stopped  stopped  stopped   n/a       473     not read   017_release_2_0.rst
 release_1_3 5c07997  release bars +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
@@ -116,4 +117,5 @@ change of the macro hang or the gate enables; ``r2_cts4`` stopped in its report 
 was edited under it. ``r2_grt1`` stopped before detailed routing, below the stage's -25 ps limit.
 ``r2_route`` is the flow's extraction of the finished layout, and ``r2_power`` ``signoff run --only
 power,ir,slack`` on it at both clocks, with a configuration that names ``6_final``. ``r2_eco1`` and
-``r2_eco2`` are the ECO round's whole-die and held-net routes, both stopped by DRT-1231.
+``r2_eco2`` are the ECO round's whole-die and held-net routes, both stopped by DRT-1231, and ``r2_eco3``
+the whole-die route again after it, which ended with 473 markers.

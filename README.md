@@ -105,7 +105,7 @@ compares both releases' RTL at every port.
 | Bench, coverage, mutants | every run passes | 12 runs pass at 1.0 ns; 99.8% lines, 98.9% branches; mutants 29 of 30 and 19 of 20 (CI) |
 | Co-simulation with release 1.3 | every output equal in every cycle | 4 runs of 130,000 core cycles, no difference (`make r2-cosim`) |
 | Macro clock lead at FF | banks 45 ps, queue 20 ps | 56.4 to 76.9 ps and 44.5 ps after the tree (`r2_cts5`) |
-| Setup at SS, hold at FF | at least 0 | -9.7 ps and -0.4 ps on the finished layout, before the ECO round, which stopped with DRT-1231 |
+| Setup at SS, hold at FF | at least 0 | -9.7 ps and -0.4 ps on the first finished layout, before the ECO round, which could not route its delay cells |
 | Static IR drop at peak | 2.4% at 1 GHz | 1.16% (`r2_power`) |
 
 ## Tools
@@ -117,9 +117,10 @@ Python 3 and, for `make model`, rumur from Debian and Verilator. The ASAP7 platf
 
 ## Open
 
-Release 2.0 is not signed off. Its ECO round, which mends the last hold and swaps Vt on the last setup
-paths, stopped with DRT-1231 on a pin that it did not touch, in both the whole-die and the held-net route;
-the round now unroutes the nets of the named pin's cell and routes again. Its standard cells miss their
+Release 2.0 is not signed off. On its first layout the ECO round, which mends the last hold and swaps Vt
+on the last setup paths, could not route three delay cells: DRT-1231 on a pin that it did not touch, and
+after routing again 473 spacing markers between kept clock wires and the rails. The route stage now keeps
+20 ps of hold margin for release 2.0, so that the round has no cell to place; that layout is being built. Its standard cells miss their
 10% target by 1% (9.283 against 9.190 mW at 1 GHz) on the first layout: the AND gates that hold the hash
 input draw power of their own and the clock network grew. The stash compare, which follows every lookup
 while the stash is empty on the sustained run, is the next line to remove.
