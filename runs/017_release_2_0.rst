@@ -95,12 +95,78 @@ not read, and an SLVT capture register took hold further down (-0.4 to -2.9 ps a
 ``eng_req_key[92]``). Release 2.0 therefore asks the route stage for more hold margin
 (``ROUTE_HOLD_MARGIN``, 20 ps in ``release2/settings.mk``), so that the ECO round has no cell to place.
 
+The second layout
+-----------------
+
+With 20 ps of hold margin before routing (``r2_route3``, from the same clock tree), the hold repair found
+1,968 endpoints under the margin and, kept from breaking setup, added 34 cells; global route read -0.5 ps
+of setup at SS and +18.3 ps of hold at FF. Detailed routing took 3,156 s and ended with 0 violations. The
+routed layout left no endpoint under the ECO round's 5 ps (hold +5.8 ps at FF), so the round placed no
+cell and routed nothing, and its Vt swap took setup at SS from -3.7 ps (TNS -9.0 ps) to +25.3 ps with
+93 cells to SLVT (``r2_eco4``)::
+
+    ECO reroute: no endpoint under the hold margin, no cell added and routing skipped
+    ECO: 93 cells swapped to SLVT in all
+    ECO after: slow setup WNS 25.3 ps TNS 0.0 ps, hold WNS 22.4 ps TNS 0.0 ps
+    ECO after: fast setup WNS 184.6 ps TNS 0.0 ps, hold WNS 5.8 ps TNS 0.0 ps
+    ECO after: 5 slew, 0 capacitance and 0 fanout violations
+
+Sign-off of the second layout
+-----------------------------
+
+``signoff run --record`` judged the second layout at 1.000 ns (``r2_record``, 931 s, 8.0 GB peak) and at
+1.111 ns under release 1.x's limits (``r2_900_rec``, 945 s), side by side, after ``make r2-handoff``. Every
+check passed except one, at both clocks::
+
+    FAIL  electrical   16 of 19 items passed, 176 s
+            fail slew/func/SS: 5 pins over; worst _32147_/A 0.3416 ns (at most 0.32), _46642_/A 0.3414 ns (at most 0.32)
+    SIGNOFF FAIL nadir_emt_r2 (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record
+    SIGNOFF FAIL nadir_emt_r2_900 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The five pins are the loads of one net, the output of ``u_lookup_front.key_pin[11]``, already an SLVT
+SDFHx1, into six gates of the two key hashes; the flow's own report after the ECO round counted the same
+five. A larger driver needs a cell of another footprint and a route of its nets, which this session did not
+make.
+
+=============================== ================= ===================== ====================
+Figure                          Limit             1.000 ns              1.111 ns
+=============================== ================= ===================== ====================
+Setup at SS, func and mbist     at least 0        +25.3 ps              +136.3 ps
+Setup at SS, shift              at least 0        +921.1 ps             +1,032.1 ps
+Setup at TT / FF, func          at least 0        +134.3 / +184.5 ps    +245.3 / +295.5 ps
+Hold at SS / TT / FF            at least 0        +22.4 / +16.7 / +5.8  as at 1.000 ns
+Power on the sustained run      34.8 / 31.4 mW    29.96 mW              27.03 mW
+Static drop at peak             2.4% / 3%         1.16%                 1.04%
+Clock-pin slew at TT            60 ps             46.7 ps               46.7 ps
+Port skew                                         30.2 ps               30.2 ps
+Bench                           112 cycles, 0     46 cycles an insert,  44, 0
+                                lost              0 lost
+Synthesis cells                 52,000            26,864                26,864
+=============================== ================= ===================== ====================
+
+DRC, LVS, routing, equivalence with the synthesis of release 2.0's RTL, the frozen check against release
+1.3's layout (ports, pins, pin order, outline), the gate-level MBIST run with its nine planted faults, the
+crossings and the rebuilt views passed. The LEF abstract and the pin table equal release 1.3's byte for
+byte. The worst setup path at SS now runs through the move-word multiplexer (+25.3 ps); the core reset's
+path to ``eng_rsp_alt`` that limited releases 1.2 and 1.3 no longer does, so the reset distribution was
+left as it is. The worst hold path at FF is a scan input, ``eng_req_key[89]`` (+5.8 ps). Both are in
+``runs/paths_r2.txt``.
+
+The own checks of ``make signoff-r2``: Vt mix (0.4% SLVT), scan shift through all 16 chains, the IR map
+(1.27% VDD and 1.45% VSS at 1.25 times peak at 1 GHz, 1.15% and 1.30% at 900 MHz), the LEF abstract, the timing models against
+sign-off, the four-state check and the co-simulation with release 1.3 (four runs, 520,000 core cycles)
+passed. The clock-tree check passed every macro lead (banks 55.1 to 80.9 ps, queue 41.2 and 44.5 ps at FF
+after OCV) and the clock slew, and failed on the ring tree, whose mean insertion at FF is 20.5 ps below the
+core tree's against a tolerance of 20.1 ps. The standard-cell check failed: 9.345 mW at 1.000 ns and
+8.406 mW at 1.111 ns against 9.190 and 8.272 mW.
+
 Power
 -----
 
-Sign-off's power and IR checks ran on the finished layout before the ECO round, whose three delay cells and
-Vt swap leave the power within a few microwatts (``r2_power``, ``signoff run --only power,ir,slack`` with a
-configuration that names ``6_final``). The breakdown of both releases is ``make power-breakdown``:
+The table below comes from sign-off's power and IR checks on the first layout's finished database, before
+its ECO round (``r2_power``, ``signoff run --only power,ir,slack`` with a configuration that names
+``6_final``). The second layout reads 29.96 mW and 27.03 mW, with 9.345 mW and 8.406 mW of standard cells
+(``r2_record``, ``r2_900_rec``). The breakdown of both releases is ``make power-breakdown``:
 
 =================== ========== ========== ======= ========== ========== =======
 Group (mW)          1.3, 1 GHz 2.0, 1 GHz Change  1.3, 900   2.0, 900   Change

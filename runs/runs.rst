@@ -61,6 +61,11 @@ r2_power    09111cf  sign-off     -9.7     n/a      -0.4      n/a       n/a     
 r2_eco1     09111cf  ECO reroute  stopped  stopped  stopped   n/a       stopped not read   017_release_2_0.rst
 r2_eco2     09111cf~ ECO reroute  stopped  stopped  stopped   n/a       stopped not read   017_release_2_0.rst
 r2_eco3     4f938d5  ECO reroute  stopped  stopped  stopped   n/a       473     not read   017_release_2_0.rst
+r2_grt3     5589f1f  global route -0.5     -0.5     +18.3     0         n/a     not read   017_release_2_0.rst
+r2_route3   5589f1f  routed       -3.7     -9.0     +5.8      0         0       not read   017_release_2_0.rst
+r2_eco4     5589f1f  ECO Vt swap  +25.3    0        +5.8      n/a       n/a     not read   017_release_2_0.rst
+r2_record   5589f1f  sign-off     +25.3    0        +5.8      0         0       4,714      017_release_2_0.rst
+r2_900_rec  5589f1f  sign-off 900 +136.3   0        +5.8      0         0       4,714      017_release_2_0.rst
 release_1_3 5c07997  release bars +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
@@ -118,4 +123,6 @@ was edited under it. ``r2_grt1`` stopped before detailed routing, below the stag
 ``r2_route`` is the flow's extraction of the finished layout, and ``r2_power`` ``signoff run --only
 power,ir,slack`` on it at both clocks, with a configuration that names ``6_final``. ``r2_eco1`` and
 ``r2_eco2`` are the ECO round's whole-die and held-net routes, both stopped by DRT-1231, and ``r2_eco3``
-the whole-die route again after it, which ended with 473 markers.
+the whole-die route again after it, which ended with 473 markers. ``r2_grt3`` to ``r2_eco4`` are the second
+layout, routed with 20 ps of hold margin from the same clock tree, and ``r2_record`` and ``r2_900_rec``
+``signoff run --record`` on it at both clocks (SIGNOFF FAIL on electrical alone).

@@ -96,17 +96,22 @@ on lookups (specification, "Release 2.0"). Its sources are release 1.3's patched
 scripts, the grade's settings and `release2/settings.mk`, and `signoff/nadir_emt_r2.toml` and
 `nadir_emt_r2_900.toml` judge it at 1.000 ns and 1.111 ns. `make power-breakdown` breaks the power of
 release 1.3 and 2.0 down by group, unit and register (`runs/016_power_breakdown.rst`), and `make r2-cosim`
-compares both releases' RTL at every port.
+compares both releases' RTL at every port. Its layout picture is `runs/layout_r2.png`, its worst paths
+`runs/paths_r2.txt`, and its hand-off views are in `views/r2/` (abstract and pin table equal 1.3's).
 
-| Target | Limit | Release 2.0 so far (`runs/017_release_2_0.rst`) |
+| Target | Limit | Release 2.0's second layout, 1.000 ns / 1.111 ns (`r2_record`, `r2_900_rec`) |
 |---|---|---|
-| Power on the sustained run, TT | 34.8 mW at 1.000 ns, 31.4 mW at 1.111 ns | 29.9 mW and 27.0 mW on the finished layout before the ECO round (`r2_power`); macros' part an estimate on the kit's views |
-| Standard cells' power | 10% below release 1.3: 9.190 mW and 8.272 mW | 9.283 mW and 8.350 mW (`r2_power`): missed by 1%, see Open |
-| Bench, coverage, mutants | every run passes | 12 runs pass at 1.0 ns; 99.8% lines, 98.9% branches; mutants 29 of 30 and 19 of 20 (CI) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL at both clocks on `electrical` alone: 5 pins of one net at 341.6 ps against 320 ps of slew at SS; every other check passes |
+| Power on the sustained run, TT | 34.8 mW / 31.4 mW | 29.96 mW / 27.03 mW (release 1.3: 41.0 / 37.0 mW); the macros' part is an estimate on the kit's views |
+| Standard cells' power | 9.190 mW / 8.272 mW, 10% below 1.3 | 9.345 mW / 8.406 mW: missed, see Open |
+| Setup at SS / hold at FF | at least 0 | +25.3 / +5.8 ps; +136.3 / +5.8 ps |
+| Static IR drop at 1.25 x peak | 3% | VDD 1.27%, VSS 1.45% at 1 GHz (own check `ir-map`); 1.15% / 1.30% at 900 MHz |
+| Macro clock lead at FF | banks 45 ps, queue 20 ps | banks 55.1 to 80.9 ps, queue 41.2 / 44.5 ps |
+| Outline, pins, pin order | release 1.3's | frozen check passes; LEF abstract and pin table equal 1.3's |
+| Bench, coverage, mutants | every run passes | 12 runs pass at 1.0 and 1.111 ns (46 / 44 cycles an insert, 0 lost); 99.8% lines, 98.9% branches; mutants 29 of 30 and 19 of 20 (CI) |
 | Co-simulation with release 1.3 | every output equal in every cycle | 4 runs of 130,000 core cycles, no difference (`make r2-cosim`) |
-| Macro clock lead at FF | banks 45 ps, queue 20 ps | 56.4 to 76.9 ps and 44.5 ps after the tree (`r2_cts5`) |
-| Setup at SS, hold at FF | at least 0 | -9.7 ps and -0.4 ps on the first finished layout, before the ECO round, which could not route its delay cells |
-| Static IR drop at peak | 2.4% at 1 GHz | 1.16% (`r2_power`) |
+| MBIST on the final netlist, DRC, LVS, equivalence | pass | pass at both clocks |
+| SLVT | at most 28% | 0.4% |
 
 ## Tools
 
@@ -117,13 +122,12 @@ Python 3 and, for `make model`, rumur from Debian and Verilator. The ASAP7 platf
 
 ## Open
 
-Release 2.0 is not signed off. On its first layout the ECO round, which mends the last hold and swaps Vt
-on the last setup paths, could not route three delay cells: DRT-1231 on a pin that it did not touch, and
-after routing again 473 spacing markers between kept clock wires and the rails. The route stage now keeps
-20 ps of hold margin for release 2.0, so that the round has no cell to place; that layout is being built. Its standard cells miss their
-10% target by 1% (9.283 against 9.190 mW at 1 GHz) on the first layout: the AND gates that hold the hash
-input draw power of their own and the clock network grew. The stash compare, which follows every lookup
-while the stash is empty on the sustained run, is the next line to remove.
+Release 2.0 is not signed off (`signoff/pending`). Its second layout fails sign-off on five slew pins, all
+loads of one key-pin register, which need a larger driver and an ECO route; its ring tree misses the
+clock-tree check's match to the core tree by 0.4 ps at FF; and its standard cells miss their 10% target
+(9.345 against 9.190 mW at 1 GHz). The first layout's ECO round could not route three delay cells (DRT-1231,
+then 473 spacing markers of kept clock wires), so the second was routed with 20 ps of hold margin and needed
+none. `make signoff` has not yet been run with release 2.0.
 
 Nothing is open in `signoff/pending`, which holds no `tool:` row. These items of release 1.3 stay open, and
 [doc/releases.rst](doc/releases.rst) gives each with its figures and cause:
