@@ -13,7 +13,7 @@ with gated macro and register clocks for less power, is being closed and is not 
 
 ## Releases
 
-Every release is signed off. [doc/releases.rst](doc/releases.rst) gives the history of each with its runs.
+Releases 1.0 to 1.3 are signed off. [doc/releases.rst](doc/releases.rst) gives the history of each with its runs.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
@@ -83,7 +83,7 @@ column names the sign-off check, own check, bench run or script behind a row.
 | `tb/`, `tests/`, `model/` | Testbench, generated case files and their generator, the four-state check, the floorplan check, the own sign-off checks; Python reference model and the Murphi models |
 | `constraints/`, `flow/` | SDC of the `func`, `shift` and `mbist` modes of release 1.x (the grade's are written from them into `build/grade1g/constraints/`); Yosys and OpenROAD scripts, one per stage |
 | `eco/`, `grade1g/` | ECO 1 and ECO 2, each with its RTL and testbench patches, netlist edit, route of the changed nets and make rules, and the route with every other net held, which both share; the grade's stage settings, make rules, the writers of its design description and constraints, the spare cells, the gap study and the leakage and Liberty comparisons |
-| `signoff/`, `views/` | Sign-off configuration, the locked limits, the bump feed points and the list of open items; the committed hand-off views of release 1.0, and under `views/eco1/`, `views/grade1g/` and `views/eco2/` those of releases 1.1, 1.2 and 1.3 |
+| `signoff/`, `views/` | Sign-off configuration, the locked limits, the bump feed points and the list of open items; the committed hand-off views of release 1.0, and under `views/eco1/`, `views/grade1g/` and `views/eco2/` those of releases 1.1, 1.2 and 1.3, under `views/r2/` those of release 2.0's second layout |
 | `doc/`, `runs/` | Specification, interface, design review, integration notes, release history; table of runs, a record of each run that decided something, pictures and report excerpts |
 
 ## Release 2.0
@@ -99,7 +99,7 @@ release 1.3 and 2.0 down by group, unit and register (`runs/016_power_breakdown.
 compares both releases' RTL at every port. Its layout picture is `runs/layout_r2.png`, its worst paths
 `runs/paths_r2.txt`, and its hand-off views are in `views/r2/` (abstract and pin table equal 1.3's).
 
-| Target | Limit | Release 2.0's second layout, 1.000 ns / 1.111 ns (`r2_record`, `r2_900_rec`) |
+| Target | Limit | Release 2.0's second layout at 5589f1f, 1.000 ns / 1.111 ns (`r2_record`, `r2_900_rec`) |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL at both clocks on `electrical` alone: 5 pins of one net at 341.6 ps against 320 ps of slew at SS; every other check passes |
 | Power on the sustained run, TT | 34.8 mW / 31.4 mW | 29.96 mW / 27.03 mW (release 1.3: 41.0 / 37.0 mW); the macros' part is an estimate on the kit's views |
