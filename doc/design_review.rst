@@ -263,7 +263,7 @@ stash hit beside an odd way.
 
 Release 2.0 puts clock gates in front of the nine macro clock pins and of the slice and stage 1 registers,
 so its clock structure was reviewed in the same way, against the specification's "Release 2.0" section,
-the interface, release 2.0's RTL patch and the clock-tree stage. Its findings are P-1 to P-10 at the end
+the interface, release 2.0's RTL patch and the clock-tree stage. Its findings are P-1 to P-11 at the end
 of the table below. A co-simulation drove the RTL of release 1.3 and release 2.0 with one random port
 stimulus under Icarus and compared every output at every core and ring edge. It ran 1.2 million core
 cycles with resets of each kind, MBIST runs, shift episodes and planted stuck bits, and 0.9 million cycles
@@ -464,3 +464,15 @@ while the script changed, and from a timing run on the second and third database
        table, and that only lookups hold the hash tree still.
      - ``insert_paths`` and the co-simulation against release 1.3 (``make r2-cosim``) both fail on an RTL that loads only on reads of one
        table (a moved key then misses).
+
+   * - P-11
+     - The stash compare key held at zero while the count is zero. Cases worked through the
+       specification and the stash: an append and a lookup of the same key in adjacent cycles (the
+       compare in the append's own cycle sees a count of zero and no occupied slot, as in release 1.3;
+       the next compare sees a count of one and the unmasked key), a remove of the last entry (the
+       compare after it is masked and no slot is occupied), the clear, and each reset (the count clears
+       with the slots). A slot is occupied only below the count, so no match can differ.
+     - None
+     - None. The case works.
+     - Co-simulation against release 1.3 (``make r2-cosim``): the two fill runs stash 12 entries each and
+       go on with lookups and searches against a full stash

@@ -746,6 +746,8 @@ Slice registers and stage 1 key and hashes     Registers clocked in every cycle,
 behind gates                                   their leaf buffers                       part of 0.60 mW
 Each macro gate sized up in place of the       The nine macro clock buffers             0.16 mW
 macro's clock buffer
+Stash compare key held at zero while the       Logic that feeds ``stash_action``        0.97 mW
+stash is empty
 ============================================== ======================================== ===============
 
 The macro figure is an estimate on the kit's views, which charge an idle clock edge as much as an access;
@@ -800,6 +802,15 @@ needs the other buckets of every engine read, the command's first read of both t
 level-1 records), so the flag follows every engine read of the slice's table. The register loads only
 after such a read, so the AND never changes what the engine sees, and on lookups, which are most reads,
 the hash tree sees a constant input.
+
+The stash compares the stage 2 key with all its slots in every cycle, and its match is masked by each
+slot's occupancy only after the compare, so its compare trees follow every lookup even when the stash
+is empty, as it is through the sustained run. Release 2.0 ANDs the compared key with "count is not
+zero" (``slot_compare_key`` in the stash), so that an empty stash sees a constant key. A slot is occupied
+only when its index is below the count, so the AND changes no match: with a count of zero every match is
+masked, and with any other count the key passes unchanged. The count is a register, so the AND adds one
+gate to the compare path and no new timing start. The wire keeps its name through synthesis, which would
+otherwise remove the AND as redundant.
 
 Modes and resets
 ~~~~~~~~~~~~~~~~

@@ -210,8 +210,19 @@ foreach entry $left {
 # slow corner matches the core tree's: HB4xp67 delay cells for the bulk,
 # then BUFx2 for the rest. The platform keeps HB4xp67 from repair, so it
 # is placed here by hand.
+# A level may aim the ring tree later than the core tree by an offset in
+# ps (CTS_RING_OFFSET): on release 2.0's second layout the tree stage read
+# the ring tree 7.5 ps later than the core tree at SS, and the routed
+# extraction read it 13.4 ps earlier at SS and 20.5 ps earlier at FF, where
+# the own check allows 20.1 ps. The core tree's clock gates and their wires
+# grow more in routing than the ring tree's chain of delay cells.
+set ring_offset 0.0
+if {[info exists ::env(CTS_RING_OFFSET)]} {
+  set ring_offset $::env(CTS_RING_OFFSET)
+}
+
 proc ring_shortfall {} {
-  return [expr {[lindex [tree_latency core_clk slow] 0] - [lindex [tree_latency ring_clk slow] 0]}]
+  return [expr {[lindex [tree_latency core_clk slow] 0] + $::ring_offset - [lindex [tree_latency ring_clk slow] 0]}]
 }
 
 proc add_ring_delay {master_name count} {
@@ -256,6 +267,9 @@ foreach {master_name least rounding} {HB4xp67_ASAP7_75t_L 100.0 floor BUFx2_ASAP
 }
 puts [format "CTS: ring tree %.1f ps short of the core tree at slow after %d delay cells" \
   [ring_shortfall] $ring_delay_cells]
+if {$ring_offset != 0.0} {
+  puts [format "CTS: the ring tree is aimed %.1f ps later than the core tree" $ring_offset]
+}
 
 # Collect the ungated core tree nets
 sta::worst_slack_cmd max
@@ -631,7 +645,15 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+# A level may keep setup during this repair (CTS_HOLD_KEEPS_SETUP). On a
+# trial layout of release 2.0 it put an 80 ps delay cell on the MBIST busy
+# register, which also drives the queue's write data, and took setup at SS
+# from met to -58.2 ps. The routing stage repairs the hold that is left.
+set hold_flags {-allow_setup_violations}
+if {[info exists ::env(CTS_HOLD_KEEPS_SETUP)] && $::env(CTS_HOLD_KEEPS_SETUP)} {
+  set hold_flags {}
+}
+repair_timing -hold -hold_margin 10 {*}$hold_flags -verbose
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 set_dont_use $delay_cells
 puts "CTS: $hold_buffers hold buffers in functional mode"

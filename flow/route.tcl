@@ -100,6 +100,24 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_1_grt_congestion_repair.rpt
 check_placement -verbose
 
+# A level may repair slew and capacitance again on the final global routes
+# (ROUTE_FINAL_DRV). On release 2.0's second layout the net from one key
+# pin register to six hash gates read 222 ps at SS on the first global
+# route, under the 224 ps at which the repair above acts, 246 to 357 ps on
+# the global route after the repairs, and 341.6 ps at sign-off, against the
+# 320 ps limit. Its driver, an SLVT SDFHx1 after the ECO round, had no
+# stronger twin for the round's Vt swap.
+if {[info exists ::env(ROUTE_FINAL_DRV)] && $::env(ROUTE_FINAL_DRV)} {
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 30 -cap_margin 30
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/5_1_grt_congestion_drv.rpt
+  check_placement -verbose
+}
+
 # Report timing at global route
 estimate_parasitics -global_routing
 report_stage_timing "Route at global route"

@@ -1,7 +1,7 @@
 # Stage settings of release 2.0
 # The grade's settings serve: the 1.000 ns synthesis period, the core of
 # release 1.x, the spare-cell plan and the 5 ps hold margin of the ECO
-# round. One setting of the route stage is release 2.0's own.
+# round. The settings below are release 2.0's own.
 include grade1g/settings.mk
 
 # Hold repair before detailed routing keeps setup
@@ -26,3 +26,22 @@ export ROUTE_HOLD_KEEPS_SETUP ROUTE_HOLD_MARGIN
 ECO_ROUTE_RETRIES := 3
 
 export ECO_ROUTE_RETRIES
+
+# The ring tree is aimed 15 ps later than the core tree at SS
+# See CTS_RING_OFFSET in flow/cts.tcl: the second layout's routed ring tree
+# stood 13.4 ps earlier than the core tree at SS and 20.5 ps earlier at
+# FF, 20.9 ps earlier at SS than the tree stage had read. With 15 ps the
+# delay chain takes about one BUFx2 more (18.6 ps at SS).
+CTS_RING_OFFSET := 15
+
+# Hold repair in the clock-tree stage keeps setup
+# See CTS_HOLD_KEEPS_SETUP in flow/cts.tcl.
+CTS_HOLD_KEEPS_SETUP := 1
+
+export CTS_RING_OFFSET CTS_HOLD_KEEPS_SETUP
+
+# Slew and capacitance are repaired again on the final global routes
+# See ROUTE_FINAL_DRV in flow/route.tcl.
+ROUTE_FINAL_DRV := 1
+
+export ROUTE_FINAL_DRV
