@@ -18,7 +18,7 @@ handoff: $(HANDOFF_STAMP) eco1-handoff grade1g-handoff
 
 # Clock tree
 $(PNR_DIR)/cts.key: $(PLACED_ODB) FORCE
-	$(call write_key,$@,$(PLACED_ODB) flow/cts.tcl flow/cts_shift.tcl flow/clock_report.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc,CTS_RING_OFFSET CTS_HOLD_KEEPS_SETUP)
+	$(call write_key,$@,$(PLACED_ODB) flow/cts.tcl flow/cts_shift.tcl flow/clock_report.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc,CTS_RING_TOPUP CTS_HOLD_KEEPS_SETUP)
 
 $(CTS_ODB): $(PNR_DIR)/cts.key
 	$(call run_openroad,cts,4_1_cts)

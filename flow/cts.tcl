@@ -210,19 +210,8 @@ foreach entry $left {
 # slow corner matches the core tree's: HB4xp67 delay cells for the bulk,
 # then BUFx2 for the rest. The platform keeps HB4xp67 from repair, so it
 # is placed here by hand.
-# A level may aim the ring tree later than the core tree by an offset in
-# ps (CTS_RING_OFFSET): on release 2.0's second layout the tree stage read
-# the ring tree 7.5 ps later than the core tree at SS, and the routed
-# extraction read it 13.4 ps earlier at SS and 20.5 ps earlier at FF, where
-# the own check allows 20.1 ps. The core tree's clock gates and their wires
-# grow more in routing than the ring tree's chain of delay cells.
-set ring_offset 0.0
-if {[info exists ::env(CTS_RING_OFFSET)]} {
-  set ring_offset $::env(CTS_RING_OFFSET)
-}
-
 proc ring_shortfall {} {
-  return [expr {[lindex [tree_latency core_clk slow] 0] + $::ring_offset - [lindex [tree_latency ring_clk slow] 0]}]
+  return [expr {[lindex [tree_latency core_clk slow] 0] - [lindex [tree_latency ring_clk slow] 0]}]
 }
 
 proc add_ring_delay {master_name count} {
@@ -267,9 +256,6 @@ foreach {master_name least rounding} {HB4xp67_ASAP7_75t_L 100.0 floor BUFx2_ASAP
 }
 puts [format "CTS: ring tree %.1f ps short of the core tree at slow after %d delay cells" \
   [ring_shortfall] $ring_delay_cells]
-if {$ring_offset != 0.0} {
-  puts [format "CTS: the ring tree is aimed %.1f ps later than the core tree" $ring_offset]
-}
 
 # Collect the ungated core tree nets
 sta::worst_slack_cmd max
@@ -402,10 +388,12 @@ foreach group [lsort -dictionary [dict keys $gate_groups]] {
   lappend groups $group [dict get $gate_groups $group]
 }
 foreach {group pins} $groups {
-  set macro_name [lindex $group 0]
+  # An ungated macro's group is its name, which may hold escaped brackets
+  set macro_name $group
   set gate NULL
   set head_delay 20.0
-  if {[llength $group] > 1} {
+  if {[dict exists $gate_groups $group]} {
+    set macro_name [lindex $group 0]
     set gate [dict get $macro_gates [[lindex $pins 0] getId]]
     set head_delay 25.0
   }
@@ -486,47 +474,53 @@ proc pin_lead {drivers pin} {
   return [expr {$registers - [clock_arrival $pin fast max]}]
 }
 
+proc try_gate_taps {group round} {
+  global hangs gate_groups taps
+  lassign [dict get $hangs $group] buffer pin_x pin_y tap macro_name
+  set iterm [lindex [dict get $gate_groups $group] 0]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set drivers [macro_drivers $macro_name]
+  set target [lead_target_of $macro_name]
+  set latest [expr {[min_register_latency $drivers fast] - $target - 20.0}]
+  set ranked {}
+  foreach candidate $taps {
+    if {[lindex $candidate 1] <= $latest} {
+      set distance [expr {abs([lindex $candidate 2] - $pin_x) + abs([lindex $candidate 3] - $pin_y)}]
+      lappend ranked [list $distance $candidate]
+    }
+  }
+  set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 11] {lindex $entry 1}]
+  if {[llength $candidates] == 0} {
+    set candidates [lrange $taps 0 3]
+  }
+  set best {}
+  set best_lead -1e9
+  foreach candidate $candidates {
+    hang_macro $buffer $candidate
+    estimate_parasitics -placement
+    set lead [pin_lead $drivers $pin]
+    if {($lead >= $target && ($best_lead < $target || $lead < $best_lead)) ||
+        ($lead < $target && $best_lead < $target && $lead > $best_lead)} {
+      set best $candidate
+      set best_lead $lead
+    }
+  }
+  hang_macro $buffer $best
+  dict set hangs $group [list $buffer $pin_x $pin_y $best $macro_name]
+  puts [format "CTS: round %d, %s tried %d taps, lead %.1f ps at fast on %s" \
+    $round $group [llength $candidates] $best_lead [lindex $best 0]]
+}
+
 for {set round 1} {$round <= 2} {incr round} {
   foreach group [lsort -dictionary [dict keys $hangs]] {
-    lassign [dict get $hangs $group] buffer pin_x pin_y tap macro_name
-    if {![is_gate $buffer]} {
-      continue
+    if {[is_gate [lindex [dict get $hangs $group] 0]]} {
+      try_gate_taps $group $round
     }
-    set iterm [lindex [dict get $gate_groups $group] 0]
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set drivers [macro_drivers $macro_name]
-    set target [lead_target_of $macro_name]
-    set latest [expr {[min_register_latency $drivers fast] - $target - 20.0}]
-    set ranked {}
-    foreach candidate $taps {
-      if {[lindex $candidate 1] <= $latest} {
-        set distance [expr {abs([lindex $candidate 2] - $pin_x) + abs([lindex $candidate 3] - $pin_y)}]
-        lappend ranked [list $distance $candidate]
-      }
-    }
-    set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 11] {lindex $entry 1}]
-    if {[llength $candidates] == 0} {
-      set candidates [lrange $taps 0 3]
-    }
-    set best {}
-    set best_lead -1e9
-    foreach candidate $candidates {
-      hang_macro $buffer $candidate
-      estimate_parasitics -placement
-      set lead [pin_lead $drivers $pin]
-      if {($lead >= $target && ($best_lead < $target || $lead < $best_lead)) ||
-          ($lead < $target && $best_lead < $target && $lead > $best_lead)} {
-        set best $candidate
-        set best_lead $lead
-      }
-    }
-    hang_macro $buffer $best
-    dict set hangs $group [list $buffer $pin_x $pin_y $best $macro_name]
-    puts [format "CTS: round %d, %s tried %d taps, lead %.1f ps at fast on %s" \
-      $round $group [llength $candidates] $best_lead [lindex $best 0]]
   }
 }
-estimate_parasitics -placement
+if {[dict size $gate_groups] > 0} {
+  estimate_parasitics -placement
+}
 
 # Drive a long hang through repeaters
 # An early tap far from the macro loses its lead in the wire: on the first
@@ -627,6 +621,86 @@ foreach macro_name [lsort -dictionary [dict keys $macros]] {
 }
 if {[llength $short_leads] > 0} {
   puts "CTS: lead under its floor at fast for [join $short_leads {, }]"
+}
+
+# Try the taps again for a gated macro short of its floor plus 5 ps
+# Legalization and the later hangs move the registers' arrivals: on a trial
+# layout of release 2.0 two banks hung on the root net lost 11.7 and
+# 20.4 ps of lead after the second round, and one ended at 44.1 ps. A hang
+# moves no cell, so the third round needs no legalization.
+set retried 0
+foreach group [lsort -dictionary [dict keys $hangs]] {
+  lassign [dict get $hangs $group] buffer pin_x pin_y tap macro_name
+  if {[is_gate $buffer] && [macro_lead $macro_name fast] < [lead_floor_of $macro_name] + 5.0} {
+    try_gate_taps $group 3
+    incr retried
+  }
+}
+if {$retried > 0} {
+  estimate_parasitics -placement
+  foreach macro_name [lsort -dictionary [dict keys $macros]] {
+    puts [format "CTS: after round 3, %s leads its registers by %.1f ps at fast, %.1f ps at slow" \
+      $macro_name [macro_lead $macro_name fast] [macro_lead $macro_name slow]]
+  }
+}
+
+# Top up the ring tree's delay once the macros hang
+# A level may match the ring tree to the finished core tree at both
+# corners (CTS_RING_TOPUP). The chain above is sized before the macros
+# hang, and on release 2.0's trees the hung gates then made the core tree
+# 20 to 27 ps later at SS, so that the second layout's routed ring tree
+# stood 20.5 ps early at FF against a tolerance of 20.1 ps (10% of the core
+# tree's mean). BUFx2 cells are added at the chain's head one at a time
+# while the larger of the two corners' differences, each taken as a
+# fraction of 10% of the core tree's mean, gets smaller; the last one is
+# taken out again if it made that worse.
+proc ring_mismatch {} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set core [lindex [tree_latency core_clk $corner] 0]
+    set ring [lindex [tree_latency ring_clk $corner] 0]
+    set worst [expr {max($worst, abs($ring - $core) / (0.1 * $core))}]
+  }
+  return $worst
+}
+
+proc remove_last_ring_delay {} {
+  global block ring_delay_cells
+  incr ring_delay_cells -1
+  set cell [$block findInst ring_delay_$ring_delay_cells]
+  set net [$block findNet ring_delay_${ring_delay_cells}_net]
+  set port_net [[$block findBTerm ring_clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      $iterm connect $port_net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  estimate_parasitics -placement
+}
+
+if {[info exists ::env(CTS_RING_TOPUP)] && $::env(CTS_RING_TOPUP)} {
+  set added 0
+  set mismatch [ring_mismatch]
+  while {$added < 8} {
+    add_ring_delay BUFx2_ASAP7_75t_L 1
+    set next [ring_mismatch]
+    if {$next >= $mismatch} {
+      remove_last_ring_delay
+      break
+    }
+    set mismatch $next
+    incr added
+  }
+  if {$added > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  foreach corner {slow fast} {
+    puts [format "CTS: ring tree topped up by %d x BUFx2, mean %.1f ps against the core tree's %.1f ps at %s" \
+      $added [lindex [tree_latency ring_clk $corner] 0] [lindex [tree_latency core_clk $corner] 0] $corner]
+  }
 }
 
 # Retime the ports against the built tree

@@ -27,18 +27,15 @@ ECO_ROUTE_RETRIES := 3
 
 export ECO_ROUTE_RETRIES
 
-# The ring tree is aimed 15 ps later than the core tree at SS
-# See CTS_RING_OFFSET in flow/cts.tcl: the second layout's routed ring tree
-# stood 13.4 ps earlier than the core tree at SS and 20.5 ps earlier at
-# FF, 20.9 ps earlier at SS than the tree stage had read. With 15 ps the
-# delay chain takes about one BUFx2 more (18.6 ps at SS).
-CTS_RING_OFFSET := 15
+# The ring tree is matched to the finished core tree at both corners
+# See CTS_RING_TOPUP in flow/cts.tcl.
+CTS_RING_TOPUP := 1
 
 # Hold repair in the clock-tree stage keeps setup
 # See CTS_HOLD_KEEPS_SETUP in flow/cts.tcl.
 CTS_HOLD_KEEPS_SETUP := 1
 
-export CTS_RING_OFFSET CTS_HOLD_KEEPS_SETUP
+export CTS_RING_TOPUP CTS_HOLD_KEEPS_SETUP
 
 # Slew and capacitance are repaired again on the final global routes
 # See ROUTE_FINAL_DRV in flow/route.tcl.
