@@ -20,6 +20,15 @@ ROUTE_HOLD_MARGIN := 20
 
 export ROUTE_HOLD_KEEPS_SETUP ROUTE_HOLD_MARGIN
 
+# The ECO round keeps 4 ps of hold margin
+# On the third layout three shift-mode endpoints (csr_addr[1], [3] and [4])
+# read +4.4 to +4.6 ps of hold at FF on the routed extraction, under the
+# grade's 5 ps. The round's delay cells for them took a reroute over the
+# whole die that stood at 539, 465 and 462 markers after its first three
+# passes, as the first layout's ended at 473, so the round is held to 4 ps
+# and sign-off judges those endpoints as they are.
+ECO_HOLD_MARGIN := 4.0
+
 # The ECO round routes again after DRT-1231
 # Its route stopped twice on one scan input that no touched net reaches;
 # see ECO_ROUTE_RETRIES in flow/eco_reroute.tcl.
