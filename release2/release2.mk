@@ -63,14 +63,46 @@ r2-route: $(R2_STAGE_DEPS)
 r2: $(R2_STAGE_DEPS)
 	$(R2_MAKE) eco
 
+# Port clock skew ECO on the routed layout
+# The ECO round's layout (7_eco) had twelve key pin registers 53 ps ahead
+# of the port registers' mean clock arrival at SS, against 50 ps; their leaf
+# buffer is sized down in place and its two nets routed again with every
+# other net held (release2/skew_eco.tcl). Its layout (8_skew) is the one
+# that sign-off judges and the hand-off views are written from.
+R2_SKEW_ODB := $(R2_PNR)/8_skew.odb
+R2_OPENROAD := $(STAGE_TIME) openroad -no_init -no_splash -threads $(R2_THREADS) -exit
+
+.PHONY: r2-skew
+r2-skew: r2
+	@$(MAKE) --no-print-directory $(R2_SKEW_ODB)
+
+define run_r2_skew
+	@echo "r2-skew: $(2)"
+	@start=$$(date +%s); \
+	cd $(R2_ROOT) && PNR_DIR=$(CURDIR)/$(R2_PNR) $(3) $(R2_OPENROAD) $(1) 2>&1 | tee $(CURDIR)/$(R2_PNR)/$(2).log; \
+	echo "r2-skew: $(2) $$(( $$(date +%s) - start )) s, log in $(R2_PNR)/$(2).log"
+endef
+
+$(R2_PNR)/skew.key: FORCE
+	$(call write_key,$@,$(R2_PNR)/7_eco.odb release2/skew_eco.tcl eco/route_held.tcl flow/eco_extract.tcl \
+	  flow/platform.tcl flow/stream_gds.py)
+
+$(R2_SKEW_ODB): $(R2_PNR)/skew.key
+	$(call run_r2_skew,$(CURDIR)/release2/skew_eco.tcl,8_0_skew_edit,SKEW_STEP=edit)
+	$(call run_r2_skew,$(CURDIR)/release2/skew_eco.tcl,8_1_skew_route,SKEW_STEP=route)
+	$(call run_r2_skew,flow/eco_extract.tcl,8_2_skew_extract,ECO_STAGE=8_skew)
+	@echo "r2-skew: streaming $(R2_PNR)/8_skew.gds"
+	$(PYTHON_EXE) flow/stream_gds.py $(R2_PNR)/stream.json $(R2_PNR)/8_skew.def $(R2_PNR)/8_skew.gds \
+	  2>&1 | tee $(R2_PNR)/8_skew_gds.log
+
 # Hand-off views
 # The views and the 1 GHz constraints are written in release 2.0's folder
 # by the release's rule; the 900 MHz constraints of every mode are written
 # here, where constraints/ holds release 1.x's.
 handoff: r2-handoff
 
-r2-handoff: r2
-	$(R2_MAKE) build/handoff/views.done
+r2-handoff: r2-skew
+	$(R2_MAKE) HANDOFF_STAGE=8_skew build/handoff/views.done
 	$(MAKE) --no-print-directory $(R2_HANDOFF)/900mhz/sdc.done
 
 $(R2_HANDOFF)/900mhz/sdc.key: FORCE
@@ -91,11 +123,11 @@ R2_SIGNOFF_OUT := build/signoff/nadir_emt_r2
 R2_SIGNOFF_OUT_900 := build/signoff/nadir_emt_r2_900
 R2_CELL_POWER_MAX := 9.190
 R2_CELL_POWER_MAX_900 := 8.272
-R2_CHECK_VARS = CHECK_ODB=$(CURDIR)/$(R2_PNR)/7_eco.odb SCAN_CHAINS=$(CURDIR)/$(R2_PNR)/scan_chains.tsv \
+R2_CHECK_VARS = CHECK_ODB=$(CURDIR)/$(R2_PNR)/8_skew.odb SCAN_CHAINS=$(CURDIR)/$(R2_PNR)/scan_chains.tsv \
   HANDOFF_DIR=$(CURDIR)/$(R2_HANDOFF)
 
 .PHONY: signoff-r2 signoff-r2-900 r2-cell-power-case
-signoff-r2: r2 r2-handoff
+signoff-r2: r2-skew r2-handoff
 	@status=0; \
 	$(R2_MAKE) check-power-sources || status=1; \
 	$(STAGE_TIME) signoff run $(R2_CONFIG) -j $(THREADS) --out $(R2_SIGNOFF_OUT) || status=1; \
@@ -111,7 +143,7 @@ signoff-r2: r2 r2-handoff
 	  $(R2_DIR)/checks/scan_shift/netlist.v || status=1; \
 	exit $$status
 
-signoff-r2-900: r2
+signoff-r2-900: r2-skew
 	@status=0; \
 	$(R2_MAKE) check-power-sources || status=1; \
 	$(STAGE_TIME) signoff run $(R2_CONFIG_900) -j $(THREADS) --out $(R2_SIGNOFF_OUT_900) || status=1; \

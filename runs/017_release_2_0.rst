@@ -209,13 +209,69 @@ themselves, since their inputs follow the read data, so the hash logic saved 0.4
 The key pins (0.348 mW) and the command registers (0.144 mW) are now the largest registers clocked in every
 cycle, and the stash compare (0.944 mW) the second largest logic line.
 
-The next attempt at the standard-cell target
---------------------------------------------
+The second attempt at the standard-cell target
+----------------------------------------------
 
 The sustained run keeps the stash empty through its steady window (``stash_count`` reads 0 there), yet the
 stash compare draws 0.944 mW, because its twelve comparators follow the compare key at every lookup. Holding
 the compared key at zero while the stash is empty removes that line without a change of function, since
-every match is masked by its slot's occupancy. A trial of that change (``r2s``, not committed) passed the
-twelve bench runs and synthesized to 25,319 cells, but its clock tree read -58.2 ps at SS, on the queue's
-write data behind an 80 ps hold cell that the tree stage's hold repair put on the output of
-``mbist_busy``, and bank 4 led by 44.1 ps, under its floor. It was not routed in this session.
+every match is masked by its slot's occupancy (specification, "Release 2.0"; review row P-11). A trial of
+that change (``r2s``) passed the twelve bench runs and synthesized to 25,319 cells, but its clock tree read
+-58.2 ps at SS, on the queue's write data behind an 80 ps hold cell that the tree stage's hold repair put on
+the output of ``mbist_busy``, and bank 4 led by 44.1 ps, under its floor.
+
+The change went into ``release2/rtl.patch`` (b7db102) with these release 2.0 settings, each aimed at a
+miss of the second layout or the trial:
+
+=========================== ====================================================================== =====================
+Setting                     What it does                                                           Miss it answers
+=========================== ====================================================================== =====================
+``CTS_HOLD_KEEPS_SETUP``    The tree stage's hold repair may not break setup                       Trial: -58.2 ps
+``CTS_RING_TOPUP``          BUFx2 cells at the head of the ring chain once the macros hang, while  Second layout: ring
+                            the larger of the two corners' ring-to-core differences (as a share    20.5 ps early at FF
+                            of 10% of the core mean) falls
+Third round of tap trials   A gated macro under its lead floor plus 5 ps after legalization tries  Trial: bank 4 at
+                            its taps again (in the stage for every level, used only by gates)      44.1 ps
+``ROUTE_FINAL_DRV``         Slew and capacitance repaired again on the final global routes         Second layout: 5
+                                                                                                   pins at 341.6 ps
+=========================== ====================================================================== =====================
+
+A probe of the second layout's tree database at 4 threads (``drv_probe``) followed the key pin net through
+the route stage: 222 ps at SS on the first global route, under the 224 ps at which the stage's repair
+(30% margin on 320 ps) acts, unchanged by the repairs, and 246 ps after the incremental global route that
+follows them. The stage's own report then read 357 ps, and sign-off 341.6 ps.
+
+The first clean build of this commit stopped in release 1.0's clock-tree stage (``invalid command name
+"NULL"``): for an ungated macro the stage took the macro's name from its group with ``lindex``, which drops
+the escaped brackets of ``g_bank\[0\]``, so ``findInst`` found nothing. The gated-macro change had never
+run on a release 1.x tree. cde524d takes the group as the name for an ungated macro. On release 1.0's
+placement the stage then wrote a DEF equal byte for byte to the one that release 1.3's ``cts.tcl`` writes
+(both at 4 threads), and in the clean build below release 1.0's finished layout equals its release build's.
+
+The third layout
+----------------
+
+``make r2`` at cde524d in a clean clone with an empty build folder (``r2_layout3``):
+
+- Synthesis: 25,319 logic cells (second layout's RTL: 24,620). Placement as the trial's.
+- Clock tree (1,381 s beside release 1.0's route): after the second round bank 4 led by 44.1 ps and bank 1
+  by 49.3 ps at FF; the third round hung both on other taps, and every bank then led by 58.4 to 84.2 ps, the
+  queue by 29.3 ps. The ring chain took one HB4xp67 and six BUFx2 before the macros hung and two BUFx2 after:
+  ring mean 429.0 ps against the core's 419.6 ps at SS, 234.5 against 244.2 ps at FF. Hold repair, kept from
+  breaking setup, added 2,400 cells in functional mode and 248 in shift mode; the stage ended at +7.6 ps of
+  setup at SS and +6.9 ps of hold at FF.
+- Global route: -29.5 ps at SS before repair, -6.5 ps after; the second slew repair found 52 nets and
+  added 94 buffers, and the stage's slew report after it is empty.
+- Detailed route: 0 violations, 4,849 s at 8 threads beside release 1.0's ECO round (20.3 GB peak). The
+  flow's extraction read +0.2 ps of setup at SS and +13.8 ps of hold at FF.
+- ECO round (``r2_eco5``, stopped): three shift-mode endpoints, ``csr_addr[1]``, ``[3]`` and ``[4]``, read
+  +4.4 to +4.6 ps of hold at FF, under the grade's 5 ps. The round placed an HB1xp67 on each, and its
+  reroute over the whole die stood at 539, 465 and 462 markers after its first three passes, as the first
+  layout's ended at 473. It was stopped, and release 2.0's ECO margin set to 4 ps (be5064b).
+- ECO round at 4 ps (``r2_eco6``): no cell placed, no net routed; 44 cells swapped to SLVT took setup at SS
+  from +0.2 to +15.6 ps, with hold at FF +13.8 ps in functional mode and +4.4 ps in shift mode, and no
+  slew, capacitance or fanout violation.
+
+The LEF abstract and the pin table of this layout equal release 1.3's byte for byte (``make r2-handoff``).
+The same clean build rebuilt release 1.0's and the grade's layouts with the current stage scripts: their
+``6_final.def`` and ``7_eco.def`` equal those of the builds judged in ``signoff_r9``, byte for byte.

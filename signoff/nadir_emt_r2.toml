@@ -15,9 +15,9 @@ layout = "build/release2/nadir_emt"
 
 [files]
 synth = "build/release2/synth/nadir_emt.v"
-# Release 2.0's own layout after its ECO round (make r2)
-odb = "$layout/7_eco.odb"
-gds = "$layout/7_eco.gds"
+# Release 2.0's own layout after its ECO round and its port clock skew ECO (make r2-skew)
+odb = "$layout/8_skew.odb"
+gds = "$layout/8_skew.gds"
 
 # Modes, with release 1.x's constraints at the 1.000 ns core clock
 [[mode]]

@@ -15,9 +15,9 @@ layout = "build/release2/nadir_emt"
 
 [files]
 synth = "build/release2/synth/nadir_emt.v"
-# The one layout of release 2.0, closed at 1 GHz (make r2)
-odb = "$layout/7_eco.odb"
-gds = "$layout/7_eco.gds"
+# The one layout of release 2.0, closed at 1 GHz and its port clock skew ECO (make r2-skew)
+odb = "$layout/8_skew.odb"
+gds = "$layout/8_skew.gds"
 
 # Release 1.x's modes and constraints come with nadir_emt.modes.toml
 
