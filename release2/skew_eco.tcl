@@ -56,7 +56,8 @@ if {$step eq "edit"} {
   note "$leaf_name ($old_master) drives [llength $loads] key pin register clocks"
 
   # Size the leaf down in place and fill the freed sites
-  # The fillers are the finishing stage's, of both implants.
+  # The fillers are the finishing stage's, of both implants, tied to the
+  # supply nets by the grid's global connections.
   lassign [$leaf getLocation] x y
   $leaf swapMaster [[ord::get_db] findMaster $new_master]
   $leaf setLocation $x $y
@@ -68,6 +69,7 @@ if {$step eq "edit"} {
   }
   set before [llength [$block getInsts]]
   filler_placement $fillers
+  global_connect
   note "$leaf_name is now a $new_master at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um,\
     [expr {[llength [$block getInsts]] - $before}] fillers placed beside it"
   check_placement -verbose
