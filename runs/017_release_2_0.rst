@@ -275,3 +275,29 @@ The third layout
 The LEF abstract and the pin table of this layout equal release 1.3's byte for byte (``make r2-handoff``).
 The same clean build rebuilt release 1.0's and the grade's layouts with the current stage scripts: their
 ``6_final.def`` and ``7_eco.def`` equal those of the builds judged in ``signoff_r9``, byte for byte.
+
+Sign-off of the third layout and the port clock skew ECO
+--------------------------------------------------------
+
+``signoff run --record`` on the ECO round's layout (``r2_rec3`` at 1.000 ns, ``r2_900_rec3`` at 1.111 ns,
+side by side with release 1.0's and the grade's judged layouts being rebuilt beside them) passed every
+check of the layout but one: the electrical check now passes at both clocks (its two pending rows were
+then taken out), and the frozen check could not run, because ECO 2's layout, which it compares with, was
+being built at the time. At 1.000 ns one check failed::
+
+    FAIL  clocks       19 of 21 items passed, 741 s
+            fail port_skew/func/SS/core_clk: 0.053 ns (at most 0.05), u_lookup_front.key_pin[98]$_DFF_P_/CLK at 0.3143, mean 0.3673; 12 of 252 port registers over
+
+The twelve registers over the limit are all the loads of one leaf, ``clknet_leaf_3_core_clk_regs``, a BUFx8
+beside the key pins; on the flow's extraction they arrive at 337.8 to 339.3 ps at SS, the next leaves of key
+pin registers at 341.8 ps. Timed with each smaller buffer in its place, a BUFx4 moved them to 345.5 ps with
+35.5 ps of clock slew at SS (BUFx5: 339.6 ps; BUFx3: 340.6 ps, 41.1 ps; BUFx2: 349.2 ps, 58.4 ps), with setup
+and hold WNS unchanged (``leaf_try``). ``make r2-skew`` (``release2/skew_eco.tcl``) makes that change on the
+ECO round's layout: the leaf sized down in place, three fillers in the freed sites, and its input and output
+nets routed again with every other net held (``eco/route_held.tcl``), 0 violations in 47 s of detailed
+routing. On its extraction the twelve registers arrive at 345.5 to 346.9 ps and the earliest key pin register
+at 342.7 ps; setup at SS stays +15.6 ps and hold at FF +13.8 ps. The clock-tree own check on it passed: banks
+lead by 58.0 to 77.2 ps and the queue by 39.4 and 40.0 ps at FF after OCV, and the ring tree stands 3.1 ps
+early at SS (tolerance 37.8 ps) and 14.7 ps early at FF (tolerance 22.3 ps). Its first sign-off
+(``r2_rec4``, stopped) found the three new fillers' supply pins open; the script now runs ``global_connect``
+after placing them.

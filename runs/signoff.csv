@@ -88,33 +88,33 @@ nadir_emt_r2,bench_insert_cycles,46
 nadir_emt_r2,bench_lookups_lost,0
 nadir_emt_r2,bench_steady_end_ns,41827.5
 nadir_emt_r2,bench_steady_start_ns,23746.5
-nadir_emt_r2,cell_area_um2,4714.49
+nadir_emt_r2,cell_area_um2,4847.63
 nadir_emt_r2,core_area_um2,30737
 nadir_emt_r2,die_area_um2,31503.1
 nadir_emt_r2,excepted_endpoints,244
 nadir_emt_r2,exceptions,13
-nadir_emt_r2,hold_slack_ns,0.005778
+nadir_emt_r2,hold_slack_ns,0.004373
 nadir_emt_r2,max_delays_ns,1
 nadir_emt_r2,period_ns,1
-nadir_emt_r2,power_mw,29.9562
-nadir_emt_r2,setup_slack_ns,0.025317
-nadir_emt_r2,synth_cells,26864
+nadir_emt_r2,power_mw,29.4902
+nadir_emt_r2,setup_slack_ns,0.015624
+nadir_emt_r2,synth_cells,27709
 nadir_emt_r2,timed_endpoints,28000
-nadir_emt_r2,wire_length_um,372979
+nadir_emt_r2,wire_length_um,396770
 nadir_emt_r2_900,bench_insert_cycles,44
 nadir_emt_r2_900,bench_lookups_lost,0
 nadir_emt_r2_900,bench_steady_end_ns,45847.1
 nadir_emt_r2_900,bench_steady_start_ns,26550.1
-nadir_emt_r2_900,cell_area_um2,4714.49
+nadir_emt_r2_900,cell_area_um2,4847.63
 nadir_emt_r2_900,core_area_um2,30737
 nadir_emt_r2_900,die_area_um2,31503.1
 nadir_emt_r2_900,excepted_endpoints,244
 nadir_emt_r2_900,exceptions,13
-nadir_emt_r2_900,hold_slack_ns,0.005778
+nadir_emt_r2_900,hold_slack_ns,0.004373
 nadir_emt_r2_900,max_delays_ns,1.111
 nadir_emt_r2_900,period_ns,1.111
-nadir_emt_r2_900,power_mw,27.0286
-nadir_emt_r2_900,setup_slack_ns,0.136317
-nadir_emt_r2_900,synth_cells,26864
+nadir_emt_r2_900,power_mw,26.6129
+nadir_emt_r2_900,setup_slack_ns,0.126624
+nadir_emt_r2_900,synth_cells,27709
 nadir_emt_r2_900,timed_endpoints,28000
-nadir_emt_r2_900,wire_length_um,372979
+nadir_emt_r2_900,wire_length_um,396770
