@@ -439,8 +439,9 @@ while the script changed, and from a timing run on the second and third database
      - Medium
      - Fixed. The clock-tree stage sizes each macro gate up to ICGx8DC in place of the macro buffer
        and picks its tap by trial in two rounds (fifth tree: banks 56.4 to 76.9 ps, queue 44.5 ps at
-       FF). The stage still only reports a short lead, because the own check ``clock-trees`` fails on
-       one after OCV at sign-off.
+       FF), and in a third after legalization for a gate under its floor plus 5 ps (third layout: banks
+       58.0 to 77.2 ps, queue 39.4 ps at FF after OCV, own check ``clock-trees``). The stage still only
+       reports a short lead, because the own check fails on one after OCV at sign-off.
      - The clock-tree stage's lead check, and hold at FF in sign-off timing
    * - P-9
      - Slice outputs outside stage 3 of their read. ``eng_rsp_alt`` takes all eight ``alt_bucket``

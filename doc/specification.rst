@@ -831,8 +831,10 @@ the first access after the reset ends gets its edge like any other.
 Macro clock lead
 ~~~~~~~~~~~~~~~~
 
-Each macro clock gate sits beside its macro's clock pin with the macro's buffer after it, and the clock
-tree stage hangs the gate's clock pin on the tree net that leaves the required lead at the macro pin: 45 ps
+Each macro clock gate, sized up to ICGx8DC, sits beside its macro's clock pin in place of the macro's
+buffer, and the clock tree stage hangs the gate's clock pin on the tree net that leaves the required lead at
+the macro pin, trying the nearest early taps in two rounds, and once more after legalization for any gate
+whose lead is then under its floor plus 5 ps: 45 ps
 at the fast corner for a bank (60 ps aimed at) and 20 ps for the queue (30 ps aimed at), as in release 1.x
 (see "Macro clock" under "Floorplan"). The gate's delay, about 20 ps, is taken by hanging it one level
 earlier. The queue's two gates are hung separately and each drives one port. The gate's clock pin then

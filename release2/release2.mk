@@ -95,6 +95,12 @@ $(R2_SKEW_ODB): $(R2_PNR)/skew.key
 	$(PYTHON_EXE) flow/stream_gds.py $(R2_PNR)/stream.json $(R2_PNR)/8_skew.def $(R2_PNR)/8_skew.gds \
 	  2>&1 | tee $(R2_PNR)/8_skew_gds.log
 
+# Picture of the signed-off layout for the run records
+.PHONY: r2-picture
+r2-picture: r2-skew
+	cd $(R2_ROOT) && QT_QPA_PLATFORM=offscreen PNR_DIR=$(CURDIR)/$(R2_PNR) PICTURE=$(CURDIR)/runs/layout_r2.png \
+	  openroad -no_init -no_splash -exit $(CURDIR)/release2/picture.tcl
+
 # Hand-off views
 # The views and the 1 GHz constraints are written in release 2.0's folder
 # by the release's rule; the 900 MHz constraints of every mode are written

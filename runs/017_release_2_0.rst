@@ -301,3 +301,60 @@ lead by 58.0 to 77.2 ps and the queue by 39.4 and 40.0 ps at FF after OCV, and t
 early at SS (tolerance 37.8 ps) and 14.7 ps early at FF (tolerance 22.3 ps). Its first sign-off
 (``r2_rec4``, stopped) found the three new fillers' supply pins open; the script now runs ``global_connect``
 after placing them.
+
+The released layout: sign-off and power
+----------------------------------------
+
+``signoff run --record`` on the skew ECO's layout at 4092a26 (``r2_rec5`` at 1.000 ns, 893 s, 8.2 GB peak, and
+``r2_900_rec5`` at 1.111 ns, 864 s, side by side at 7 jobs each)::
+
+    SIGNOFF PASS nadir_emt_r2: 29 passed; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF PASS nadir_emt_r2_900: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+(``lock`` had nothing to compare in that clone's folder; the record check wrote the rows that ``make
+signoff`` compares with.)
+
+=============================== ================= ===================== ====================
+Figure                          Limit             1.000 ns              1.111 ns
+=============================== ================= ===================== ====================
+Setup at SS, func / mbist       at least 0        +15.6 / +26.1 ps      +126.6 / +137.1 ps
+Setup at SS, shift              at least 0        +942.9 ps             +1,053.9 ps
+Setup at TT / FF, func          at least 0        +142.0 / +191.2 ps    +253.0 / +302.2 ps
+Hold at SS / TT / FF, func      at least 0        +21.3 / +23.5 / +13.8 as at 1.000 ns
+Hold at FF, shift               at least 0        +4.4 ps               +4.4 ps
+Port clock skew at SS           50 ps             48.8 ps               48.8 ps
+Clock-pin slew at TT            60 ps             47.5 ps               47.5 ps
+Power on the sustained run      34.8 / 31.4 mW    29.49 mW              26.61 mW
+Static drop at peak             3% at 1.25 x      1.32%                 1.19%
+Bench                           112 cycles, 0     46 cycles an insert,  44, 0
+                                lost              0 lost
+Coverage, mutants               90%, 85% / 70%    99.8% lines, 98.9%    not run at 1.111 ns
+                                                  branches; 29 of 30,
+                                                  19 of 20
+=============================== ================= ===================== ====================
+
+DRC, LVS, routing, equivalence with the synthesis of release 2.0's RTL, the frozen check against release
+1.3's final layout, the gate-level MBIST run with its nine planted faults, the crossings and the rebuilt views
+passed. The worst setup path at SS runs from ``clear_active`` to bank 2's write enable (+15.6 ps), and the
+worst hold path at FF is the shift-mode input of ``csr_addr`` (+4.4 ps); both are in ``runs/paths_r2.txt``.
+
+The power breakdown of this layout (``make power-breakdown-2.0`` with ``r2_rec5`` and ``r2_900_rec5`` as the
+sign-off runs) against release 1.3's (``signoff_r9``):
+
+=================== ========== ========== ======= ========== ========== =======
+Group (mW)          1.3, 1 GHz 2.0, 1 GHz Change  1.3, 900   2.0, 900   Change
+=================== ========== ========== ======= ========== ========== =======
+Nine macros         30.804     20.702     -32.8%  27.847     18.704     -32.8%
+Clock network       1.776      2.267      +27.7%  1.599      2.041      +27.6%
+Registers           2.597      2.345      -9.7%   2.336      2.110      -9.7%
+Logic               5.839      4.176      -28.5%  5.256      3.758      -28.5%
+Standard cells      10.211     8.788      -13.9%  9.191      7.908      -14.0%
+Total               41.015     29.490     -28.1%  37.038     26.613     -28.1%
+=================== ========== ========== ======= ========== ========== =======
+
+The stash falls from 1.051 to 0.186 mW: the logic that feeds ``stash_action`` draws 0.101 mW with 3,445
+cells, against 0.944 mW on the first layout. The search queue falls from 5.631 to 0.811 mW and each bank by
+17 to 21%. The clock network is 0.24 mW above the first layout's 2.029 mW: the clock root draws 1.119 mW
+(first layout 0.989) and the lookup front's gated branches 0.551 mW (0.440); the largest clock cells are the
+root's BUFx16f delay buffers, whose count the tree's balance sets. The key pin registers (0.298 mW) and
+the hash trees behind ``alt_bucket`` (1.118 mW) are the largest lines left.
