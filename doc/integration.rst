@@ -473,3 +473,70 @@ are equal. The Liberty views are the 1 GHz ones, whose arcs do not depend on the
 the port budgets are resolved for setup at SS and hold at FF, so a hold check at SS with these files shows
 false misses.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's function, cycle for cycle at every port, with clock gates in front of the nine
+macro clock pins and of the register groups that idle on the sustained run (specification, "Release 2.0").
+It is a new layout in release 1.3's die, keep-out, pins, pin order and bump sites: its LEF abstract and pin
+table equal 1.3's byte for byte, and sign-off's frozen check compares its ports, pins, pin order and
+outline with 1.3's final database. The same layout is signed off at 1.000 ns and at 1.111 ns, so one set of
+files serves both parts. A chip takes 2.0 by exchanging the GDS, netlist, SPEF, Liberty views and
+constraints for 1.3's:
+
+============== ============================================ ============================== ==================
+Level          Layout                                       Built into                     Committed under
+============== ============================================ ============================== ==================
+2.0            ``build/release2/nadir_emt/8_skew.odb``      ``build/release2/handoff/``    ``views/r2/``
+============== ============================================ ============================== ==================
+
+As for 1.3, ``900mhz/`` in the hand-off folder holds the constraints of every mode at 1.111 ns beside the
+1 GHz set, with the same port budgets, and the Liberty views serve both clocks.
+
+Nothing changes at the pins, and the table manager sees no difference. The register ring, the MBIST
+controller and its registers, the scan chains' count and lengths and the reset behaviour are 1.3's. The
+gates inside are transparent in shift mode, so the scan test runs as before; the order of the flip-flops
+in each chain is this layout's own (``nadir_emt_scan_chains.tsv``).
+
+What does change for the chip is the clock tree inside the block and the timing models. Every gated branch
+adds a gate's delay, so the registers' mean clock insertion delay rises from 324.6 to 378.2 ps at SS and
+from 190.2 to 223.2 ps at FF, and the ring tree follows it (375.1 and 208.6 ps); the macro pins lead the
+registers by 58.0 to 77.2 ps (banks) and 39.4 ps (queue) at FF after OCV (``nadir_emt_clocks.txt`` of both
+releases, own check ``clock-trees``). A top that balances its tree to the block's insertion delay must
+take the new figures. The timing models change with the layout; per interface, at the first load of each
+table (``grade1g/compare_liberty.py`` on ``views/eco2/`` and ``views/r2/``):
+
+========================== ================ ====== ================== ==================
+Interface                  Arc              Corner 1.3 (ps)           2.0 (ps)
+========================== ================ ====== ================== ==================
+Key in                     setup            SS     -89.8 to -7.5      -141.3 to -32.2
+Command in                 setup            SS     -74.9 to 20.2      -169.7 to -37.5
+Ring in                    setup            SS     -166.0 to -63.3    -144.3 to -97.7
+Result out                 clock to output  SS     375.0 to 478.9     405.0 to 645.4
+Status and ``cmd_ready``   clock to output  SS     357.1 to 464.2     371.7 to 455.0
+Ring out                   clock to output  SS     410.6 to 454.4     459.8 to 499.9
+Key in                     hold             FF     86.5 to 118.8      98.6 to 139.5
+Command in                 hold             FF     71.2 to 105.4      102.8 to 146.7
+Ring in                    hold             FF     104.5 to 141.9     128.8 to 137.3
+Result out                 clock to output  FF     224.8 to 275.1     236.8 to 354.8
+Status and ``cmd_ready``   clock to output  FF     216.1 to 273.3     223.2 to 265.6
+Ring out                   clock to output  FF     227.2 to 248.3     254.1 to 272.8
+========================== ================ ====== ================== ==================
+
+The arcs include the block's own clock insertion, so most of each shift is the later tree: the inputs need
+less setup and more hold, and the outputs come later. The latest result output, ``result_action[8]``,
+comes 166.5 ps later at SS than 1.3's latest; every port still meets its budget in sign-off, which times
+the budgets of the specification at the block's pins, so a top that uses the budgets needs no change, and
+a top that times the models directly must take these arcs.
+
+One copy takes 29.49 mW at TT on the sustained run at 1.000 ns and 26.61 mW at 1.111 ns (runs r2_rec5 and
+r2_900_rec5), of which the nine macros take 20.70 and 18.70 mW, which is 1.89 W and 1.70 W for 64 copies
+against 2.62 W and 2.37 W with 1.3. The macro share is an estimate on the kit's views, which charge an idle
+clock edge as much as an access; a compiled SRAM's idle edge costs far less, so with real macros the saving
+from their gates is smaller, while the standard cells' own saving (8.79 against 10.21 mW at 1.000 ns) does
+not rest on the macro views. Static drop at the new peak is 1.32% at 1.000 ns and 1.19% at 1.111 ns
+(sign-off), and at 1.25 times that peak the own check ``ir-map`` reads 1.29% on VDD and 1.64% on VSS at
+1.000 ns and 1.17% and 1.48% at 1.111 ns (signoff_r10), against 1.66% and 1.87% for 1.3 at 1 GHz
+(e2_own). The bump sites, straps and polarity are 1.3's, so the chip's grid needs no change, and
+``make signoff-r2`` copies the IR map into ``build/release2/handoff/ir/``.

@@ -4,7 +4,8 @@ Nadir-EMT releases
 Nadir-EMT is built in ASAP7 at 900 MHz and placed 64 times on the switch. Release 1.0 is the signed-off
 block, and release 1.1 is ECO 1 on its layout. Release 1.2 is a 1 GHz grade of release 1.1 that drops into
 the same 64 places, and release 1.3 is ECO 2, a metal-only fix made from the grade's spare cells and signed
-off at both clocks. Every release gave SIGNOFF PASS in ``make signoff`` from a clean clone and in
+off at both clocks. Release 2.0 is release 1.3's function on a new layout with gated clocks, at 28% less
+power, signed off at both clocks. Every release gave SIGNOFF PASS in ``make signoff`` from a clean clone and in
 ``signoff run CONFIGURATION --release`` on the same layout.
 
 .. list-table::
@@ -38,6 +39,12 @@ off at both clocks. Every release gave SIGNOFF PASS in ``make signoff`` from a c
        at 900 MHz
      - ``signoff_r8`` and ``signoff_r9``, all five configurations
      - ``release_1_3``, ``signoff/nadir_emt_eco2.toml``
+   * - 2.0
+     - 8db718a
+     - Power recovery: clock gates on the nine macros and the idle register groups, the other-bucket hash
+       and the stash compare held still, one new layout for 1 GHz and 900 MHz
+     - ``signoff_r10``, all seven configurations
+     - ``release_2_0``, ``signoff/nadir_emt_r2.toml``
 
 You find every measured figure of each release against its target in the README's table of targets. The
 sections below give the figures that describe one release and the runs that made them.
@@ -253,6 +260,64 @@ These items stay open after release 1.3:
 - Only the 1 GHz timing views are written, and the 900 MHz level is judged without views of its own.
 - Every mask from M1 to M7 and V1 to V6 changes, because the changed nets were routed again whole and their
   old wires ran up to M7.
+
+Release 2.0, power recovery
+---------------------------
+
+Release 2.0 is commit 8db718a. It is release 1.3's function, cycle for cycle at every port, at 15% less power
+or more at each clock, on one new layout in 1.3's outline, keep-out, pins, pin order and bump sites, signed
+off at 1.000 ns (``signoff/nadir_emt_r2.toml``) and at 1.111 ns under release 1.x's limits
+(``signoff/nadir_emt_r2_900.toml``). Its RTL is 1.3's patched copy with ``release2/rtl.patch`` on top; the
+testbench is 1.3's, unchanged. The breakdown of release 1.3's power came first (run record "Power
+breakdown of release 1.3"), and each change names the line of it that it removes (specification, "Release
+2.0"). The run record "Release 2.0 layout" gives the three layouts and their runs.
+
+=================================== =================== =================== =========================
+Figure (sustained run, TT)          1.3, 1.000 ns       2.0, 1.000 ns       2.0, 1.111 ns
+=================================== =================== =================== =========================
+Power                               41.015 mW           29.490 mW (-28.1%)  26.613 mW (1.3: 37.038)
+Nine macros (estimate on the views) 30.804 mW           20.702 mW           18.704 mW
+Standard cells                      10.211 mW           8.788 mW (-13.9%)   7.908 mW (1.3: 9.191)
+Clock network                       1.776 mW            2.267 mW            2.041 mW
+Registers                           2.597 mW            2.345 mW            2.110 mW
+Logic                               5.839 mW            4.176 mW            3.758 mW
+=================================== =================== =================== =========================
+
+Figures of ``r2_rec5`` and ``r2_900_rec5`` against 1.3's ``signoff_r9``, split by ``make power-breakdown``.
+The first attempt at the standard-cell target, the gates with the hash input held at zero, missed it on
+two layouts (9.283 and 9.345 mW); the second, the stash compare key held at zero while the stash is empty,
+met it on the third layout (8.788 mW; the stash fell from 1.051 to 0.186 mW), although the clock network
+grew by 0.49 mW over 1.3's.
+
+``make signoff`` (run ``signoff_r10``) judged all seven configurations at 8db718a in a clone whose build
+folder was empty at cde524d. The layouts were built there by their own targets as the clone moved from
+cde524d to 8db718a (release 1.0's and the grade's one after the other beside release 2.0's, then ECO 1's,
+ECO 2's and release 2.0's skew ECO); ``make signoff`` then built only release 1.0's hand-off views, gave
+SIGNOFF PASS at every configuration with every own check, the four-state checks, the standard-cell power
+check and the co-simulation passing, and exited with status 0 after 5,253 s. The DEF of release 1.0's,
+ECO 1's, the grade's and ECO 2's final layouts equals the one judged in ``signoff_r9``, byte for byte, so
+the changed stage scripts leave releases 1.0 to 1.3 as released. ``signoff run signoff/nadir_emt_r2.toml
+--release`` at 8db718a gave SIGNOFF PASS with the lock and record checks (run ``release_2_0``, 1,390 s at
+4 jobs).
+
+Release 2.0 closed these items:
+
+- the breakdown of release 1.3's power by group, unit, macro and register, with its scripts
+- the specification's "Release 2.0" section and its review, rows P-1 to P-11 of the design review
+- the RTL patch, with the bench at both clocks, coverage of 99.8% of lines and 98.9% of branches, 29 of 30
+  and 19 of 20 mutants caught, and a co-simulation against release 1.3 at every port in every cycle
+- the clock-tree stage for gated macro clocks, with the lead held at every macro
+- a layout that gives SIGNOFF PASS at both clocks with both power targets and the standard-cell target met
+- its hand-off views, whose abstract and pin table equal 1.3's, with the 900 MHz constraints of every mode
+- a clean build of releases 1.0 and 1.2's layouts with the changed stage scripts, equal to their release
+  builds byte for byte in the DEF
+
+These items stay open after release 2.0 (README, "Open"):
+
+- The ECO round's whole-die reroute does not converge on release 2.0's layouts, so it keeps 4 ps of hold
+  margin; three shift-mode inputs hold with +4.4 ps at FF.
+- The port clock skew is 48.8 ps against 50 ps, reached by an ECO that names one leaf buffer.
+- The clock network grew by 0.49 mW; the latest result output comes 166.5 ps later at SS, inside its budget.
 
 Weaknesses that remain
 ----------------------

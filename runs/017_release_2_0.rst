@@ -358,3 +358,50 @@ cells, against 0.944 mW on the first layout. The search queue falls from 5.631 t
 (first layout 0.989) and the lookup front's gated branches 0.551 mW (0.440); the largest clock cells are the
 root's BUFx16f delay buffers, whose count the tree's balance sets. The key pin registers (0.298 mW) and
 the hash trees behind ``alt_bucket`` (1.118 mW) are the largest lines left.
+
+``make signoff`` of every level
+-------------------------------
+
+Run ``signoff_r10`` is ``make signoff THREADS=8`` at 8db718a in a clone whose build folder was empty at
+cde524d. Its layouts were built in that folder by their own targets while the clone moved from cde524d to
+8db718a: ``make r2`` beside ``make eco`` (release 1.0) and then ``make grade1g-handoff``, ``make eco1``,
+``make eco2``, ``make r2-skew`` and ``make r2-handoff``. No stage script, setting or source of release 1.x
+changed over those commits. Stage times, each tool run's own (``/usr/bin/time``), with two 8-thread jobs
+sharing the machine most of the time:
+
+========================= ============== ============== ============== ==============================
+Stage                     Release 1.0    1 GHz grade    Release 2.0    Peak memory
+========================= ============== ============== ============== ==============================
+Placement                 117 s          184 s          125 s          1.0 GB
+Clock tree                134 s          175 s          1,381 s        1.2 GB (2.0: tap trials)
+Routing                   3,047 s        2,943 s        4,849 s        19.4, 19.9 and 20.3 GB
+ECO round reroute         2,571 s        9 s            8 s            21.4 GB (release 1.0)
+Skew ECO                                                about 300 s    edit 205 s, route 47 s
+========================= ============== ============== ============== ==============================
+
+``make signoff`` itself built only release 1.0's hand-off views, whose key lists ``flow/handoff_sdc.tcl``,
+and judged the seven configurations::
+
+    SIGNOFF PASS nadir_emt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS nadir_emt_1ghz: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS nadir_emt_eco2_900: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nadir_emt_r2_900: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nadir_emt_r2: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS nadir_emt_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS nadir_emt_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+
+and it exited with status 0 after 5,253 s
+
+(``lock`` has nothing to compare in a clone outside the project's folder; the release run below compares
+it.) Every own check passed on every level. On release 2.0: Vt mix 0.3% SLVT (87 of 34,170 cells), the clock
+trees (banks 58.0 to 77.2 ps, queue 39.4 ps at FF; ring tree 3.1 ps early at SS and 14.7 ps early at FF
+against 37.8 and 22.3 ps), scan shift through all 16 chains (250 to 251 flops), IR at 1.25 times peak (VDD
+1.29%, VSS 1.64% at 1.000 ns; 1.17% and 1.48% at 1.111 ns), the LEF abstract, the timing models against
+sign-off (572 port checks), the standard-cell power check (8.788 and 7.908 mW), the co-simulation with
+release 1.3 (four runs, 520,000 core cycles) and the four-state check. The DEF of release 1.0's, ECO 1's,
+the grade's and ECO 2's final layouts equals the one judged in ``signoff_r9``, byte for byte.
+
+The release bars, ``signoff run signoff/nadir_emt_r2.toml --release`` at 8db718a on the same layout, from a
+checkout beside the lock (run ``release_2_0``, 1,390 s at 4 jobs)::
+
+    SIGNOFF PASS nadir_emt_r2: 31 passed; not applicable: antenna, levels, faults

@@ -66,6 +66,19 @@ r2_route3   5589f1f  routed       -3.7     -9.0     +5.8      0         0       
 r2_eco4     5589f1f  ECO Vt swap  +25.3    0        +5.8      n/a       n/a     not read   017_release_2_0.rst
 r2_record   5589f1f  sign-off     +25.3    0        +5.8      0         0       4,714      017_release_2_0.rst
 r2_900_rec  5589f1f  sign-off 900 +136.3   0        +5.8      0         0       4,714      017_release_2_0.rst
+r2_cts6     cde524d  clock tree   +7.6     0        +6.9      n/a       n/a     not read   017_release_2_0.rst
+r2_grt4     cde524d  global route -6.5     -12.5    +14.3     0         n/a     not read   017_release_2_0.rst
+r2_route4   cde524d  routed       +0.2     0        +13.8     0         0       not read   017_release_2_0.rst
+r2_eco5     cde524d  ECO reroute  stopped  stopped  stopped   n/a       462     not read   017_release_2_0.rst
+r2_eco6     be5064b  ECO Vt swap  +15.6    0        +13.8     n/a       n/a     not read   017_release_2_0.rst
+r2_rec3     be5064b  sign-off     +15.6    0        +4.4      0         0       4,848      017_release_2_0.rst
+r2_900_rec3 be5064b  sign-off 900 +126.6   0        +4.4      0         0       4,848      017_release_2_0.rst
+r2_skew     5b553c4  skew ECO     +15.6    0        +13.8     n/a       0       not read   017_release_2_0.rst
+r2_rec4     5b553c4  sign-off     stopped  stopped  stopped   n/a       n/a     4,848      017_release_2_0.rst
+r2_rec5     4092a26  sign-off     +15.6    0        +4.4      0         0       4,848      017_release_2_0.rst
+r2_900_rec5 4092a26  sign-off 900 +126.6   0        +4.4      0         0       4,848      017_release_2_0.rst
+signoff_r10 8db718a  sign-off     +15.6    0        +4.4      0         0       4,848      017_release_2_0.rst
+release_2_0 8db718a  release bars +15.6    0        +4.4      0         0       4,848      017_release_2_0.rst
 release_1_3 5c07997  release bars +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
@@ -125,4 +138,14 @@ power,ir,slack`` on it at both clocks, with a configuration that names ``6_final
 ``r2_eco2`` are the ECO round's whole-die and held-net routes, both stopped by DRT-1231, and ``r2_eco3``
 the whole-die route again after it, which ended with 473 markers. ``r2_grt3`` to ``r2_eco4`` are the second
 layout, routed with 20 ps of hold margin from the same clock tree, and ``r2_record`` and ``r2_900_rec``
-``signoff run --record`` on it at both clocks (SIGNOFF FAIL on electrical alone).
+``signoff run --record`` on it at both clocks (SIGNOFF FAIL on electrical alone). ``r2_cts6`` to ``r2_route4`` are
+the third layout (the stash compare held still), built by ``make r2`` in a clean clone of cde524d with an
+empty build folder; ``r2_eco5`` is its ECO round with three delay cells, stopped after three passes of the
+whole-die reroute, and ``r2_eco6`` the round at 4 ps of margin. ``r2_rec3`` and ``r2_900_rec3`` judged that
+layout (port clock skew at SS failed; the frozen check could not run while ECO 2's layout was being built).
+``r2_skew`` is ``make r2-skew`` on it (the flow's extraction; router column: the held route's count),
+``r2_rec4`` its sign-off, stopped after the grid check found the new fillers' supply pins open, and
+``r2_rec5`` and ``r2_900_rec5`` ``signoff run --record`` on the skew layout of 4092a26 (SIGNOFF PASS). ``signoff_r10`` is ``make signoff`` of
+all seven configurations at 8db718a in the clone of ``r2_cts6``, in which the layouts had been built by their
+own targets and no layout stage ran again; its row gives release 2.0's figures at 1 GHz, and those of the
+other levels equal their release runs'. ``release_2_0`` is ``signoff run --release`` on the same layout.

@@ -21,14 +21,15 @@ Releases 1.0 to 1.3 and 2.0 are signed off. [doc/releases.rst](doc/releases.rst)
 | 1.1 | c936e5f | ECO 1: parity of every word a lookup reads sets `result_error` and counts in LOOKUP_ERRORS | `make signoff` (`signoff_r6`) and `--release` (`release_1_1`): SIGNOFF PASS |
 | 1.2 | f9b4496 | The 1 GHz grade: release 1.1 at a 1.000 ns core clock in the same outline and pins, with spare cells | `make signoff` of all three levels (`signoff_r7`) and `--release` (`release_1_2`): SIGNOFF PASS |
 | 1.3 | 5c07997 | ECO 2 in metal on the grade's layout: a way with odd parity is never free, for 1 GHz and 900 MHz | `make signoff` of all five configurations (`signoff_r8`, `signoff_r9`) and `--release` (`release_1_3`): SIGNOFF PASS |
-| 2.0 | not yet declared | Power recovery: release 1.3's function with clock gates on the nine macros and the idle register groups and the stash compare held still while the stash is empty, one new layout for 1 GHz and 900 MHz, 29.49 / 26.61 mW against 41.02 / 37.04 mW | `signoff run --record` at both clocks (`r2_rec5`, `r2_900_rec5`): SIGNOFF PASS; `make signoff` of all seven configurations not finished |
+| 2.0 | 8db718a | Power recovery: release 1.3's function with clock gates on the nine macros and the idle register groups and the stash compare held still while the stash is empty, one new layout for 1 GHz and 900 MHz, 29.49 / 26.61 mW against 41.02 / 37.04 mW | `make signoff` of all seven configurations (`signoff_r10`) and `--release` (`release_2_0`): SIGNOFF PASS |
 
 ## Targets and results
 
 Each release column names the sign-off runs that gave its figures, and the bench figures come from the same
 runs. `signoff_r5` repeated 1.0's figures to the last digit, and `signoff_r6`, `signoff_r7` and `signoff_r8`
 those of 1.1, 1.2 and 1.3 within the record check's 2%. The benches of 1.2 and 1.3 run at 1.0 ns. The Source
-column names the sign-off check, own check, bench run or script behind a row.
+column names the sign-off check, own check, bench run or script behind a row. Release 2.0's figures are in its own section
+below.
 
 | Target | Limit | Source | Release 1.0 (`signoff_r4`) | Release 1.1, ECO 1 (`eco1_r2`) | Release 1.2, 1 GHz grade (`signoff_r7`, `g1_record`) | Release 1.3, ECO 2, 1 GHz / 900 MHz (`e2_record` / `e2_900_rec`, own checks `e2_own`) |
 |---|---|---|---|---|---|---|
@@ -102,7 +103,7 @@ group, unit and register (`runs/016_power_breakdown.rst`), `make r2-cosim` compa
 every port, and `make r2-picture` draws the layout. Its worst paths are in `runs/paths_r2.txt`, and its
 hand-off views in `views/r2/` (abstract and pin table equal 1.3's). The run record is
 `runs/017_release_2_0.rst`; the figures below come from the third layout at 4092a26, judged by
-`signoff run --record` (`r2_rec5`, `r2_900_rec5`) at both clocks; `make signoff` of all seven configurations with this layout is not finished at this commit.
+`signoff run --record` (`r2_rec5`, `r2_900_rec5`) at both clocks, and by `make signoff` of all seven configurations at 8db718a (`signoff_r10`) and the release bars (`release_2_0`) on the same layout.
 
 | Target | Limit | Release 2.0, 1.000 ns / 1.111 ns (`r2_rec5` / `r2_900_rec5`) |
 |---|---|---|
@@ -112,13 +113,13 @@ hand-off views in `views/r2/` (abstract and pin table equal 1.3's). The run reco
 | Setup at SS, func / mbist / shift | at least 0 | +15.6 / +26.1 / +942.9 ps; +126.6 / +137.1 / +1,053.9 ps; TNS 0 |
 | Hold, SS / TT / FF | at least 0 | +21.3 / +23.5 / +13.8 ps func; shift at FF +4.4 ps (three `csr_addr` inputs) |
 | Port clock skew, clock-pin slew at TT | 50 ps, 60 ps | 48.8 ps, 47.5 ps |
-| Static IR drop at peak | 3% at 1.25 x peak | 1.32% / 1.19% at peak |
+| Static IR drop | 3% per rail at 1.25 x peak | VDD 1.29%, VSS 1.64% at 1.25 x peak (own check `ir-map`, `signoff_r10`); 1.17% / 1.48% at 900 MHz; sign-off's drop at peak 1.32% / 1.19% |
 | Macro clock lead at FF | banks 45 ps, queue 20 ps | banks 58.0 to 77.2 ps, queue 39.4 / 40.0 ps (own check `clock-trees`, which also passes the ring tree at -14.7 ps against 22.3 ps at FF) |
 | Outline, keep-out, pins, pin order, bumps | release 1.3's | frozen check against 1.3's final layout passes; LEF abstract and pin table equal 1.3's |
 | Bench, coverage, mutants | every run passes | 12 runs at 1.0 and 1.111 ns (46 / 44 cycles an insert, 0 lookups lost); 99.8% lines, 98.9% branches; mutants 29 of 30 and 19 of 20 |
 | Co-simulation with release 1.3 | every output equal in every cycle | 4 runs of 130,000 core cycles, no difference (`make r2-cosim`) |
 | MBIST on the final netlist, DRC, LVS, equivalence, router | pass | pass at both clocks |
-| SLVT, cells | at most 28%; 52,000 | 0.4%; 25,319 logic cells in synthesis |
+| SLVT, cells | at most 28%; 52,000 | 0.3% (87 of 34,170 cells, own check `vt-mix`); 25,319 logic cells in synthesis |
 
 ## Tools
 
