@@ -497,7 +497,9 @@ As for 1.3, ``900mhz/`` in the hand-off folder holds the constraints of every mo
 Nothing changes at the pins, and the table manager sees no difference. The register ring, the MBIST
 controller and its registers, the scan chains' count and lengths and the reset behaviour are 1.3's. The
 gates inside are transparent in shift mode, so the scan test runs as before; the order of the flip-flops
-in each chain is this layout's own (``nadir_emt_scan_chains.tsv``).
+in each chain is this layout's own (``nadir_emt_scan_chains.tsv``). The layout keeps the grade's spare-cell
+plan, 546 spare gates in 42 groups with their tie cells, so that a later fix to all 64 copies can again be
+made in metal.
 
 What does change for the chip is the clock tree inside the block and the timing models. Every gated branch
 adds a gate's delay, so the registers' mean clock insertion delay rises from 324.6 to 378.2 ps at SS and

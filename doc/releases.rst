@@ -309,6 +309,7 @@ Release 2.0 closed these items:
 - the clock-tree stage for gated macro clocks, with the lead held at every macro
 - a layout that gives SIGNOFF PASS at both clocks with both power targets and the standard-cell target met
 - its hand-off views, whose abstract and pin table equal 1.3's, with the 900 MHz constraints of every mode
+- the grade's spare-cell plan in the new layout: 546 spare gates in 42 groups with their tie cells
 - a clean build of releases 1.0 and 1.2's layouts with the changed stage scripts, equal to their release
   builds byte for byte in the DEF
 
