@@ -94,6 +94,7 @@ r21_try2    9173b45  sign-off     +16.2    0        +9.4      0         1       
 r21_900_try 9173b45  sign-off 900 +127.2   0        +9.4      0         1       4,841      018_release_2_1.rst
 r21_route3  ddfde26  routed       n/a      n/a      n/a       0         0       not read   018_release_2_1.rst
 r21_cts3    ddfde26  clock tree   +9.8     0        +6.9      n/a       n/a     not read   018_release_2_1.rst
+size_bound  HEAD     size check   n/a      n/a      n/a       n/a       n/a     n/a        019_size_bound.rst
 release_1_3 5c07997  release bars +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 

@@ -4,8 +4,9 @@ kind = "block"
 kit = "asap7"
 
 # Planned size, from the first synthesis at the largest stash depth, is
-# about 26,000 cells; this ceiling is twice that
-cells = 52000
+# about 26,000 cells. The size check allows 1.5 times this setting, so the
+# synthesized netlist may have at most 52,000 cells, twice the plan.
+cells = 34667
 
 [limits]
 # 3% per rail at 1.25 times peak-workload power. Static drop is linear in

@@ -4,9 +4,10 @@ kind = "block"
 kit = "asap7"
 
 # The grade has the function and RTL of release 1.1, about 24,000 logic
-# cells at 900 MHz; synthesis at the shorter period may grow it. This
-# ceiling is twice the 1.1 estimate of 26,000.
-cells = 52000
+# cells at 900 MHz; synthesis at the shorter period may grow it. The size
+# check allows 1.5 times this setting, so the synthesized netlist may have
+# at most 52,000 cells, twice the 1.1 estimate of 26,000.
+cells = 34667
 
 [limits]
 # 3% per rail at 1.25 times peak-workload power at 1 GHz. Static drop is
