@@ -347,15 +347,13 @@ time.
 3. Read MBIST_FAIL (0x03). Bit *n* is set for each macro that failed (0 to 7 the banks, 8 the queue).
 4. For a failed macro, read MBIST_ADDR\ *n* (0x08 + *n*) for the first failing address.
 
-With the command port idle, bench run ``mbist`` measured 5,131 to 5,133 core cycles (5.70 us at 900 MHz)
-from the first ``cmd_ready`` pulse that the run suppresses to STATUS.mbist_done, and 5,391 or 5,392 cycles
-(5.99 us) until ``cmd_ready`` was high again after the 256-cycle clear of the banks. The Nadir-EMT interface
-gives each run's figures under "Memory BIST". Most of the run is 5,120 cycles of March C- on all nine macros
-in parallel. mbist_busy falls when the clear starts, so step 2 can end about 260 cycles before the port
-takes commands again. A command or a clear in progress at the start delays the run. The copies run
-independently, so you can start every copy on a ring before you poll the first. The table and the stash are
-lost in every run, and lookups are answered with a miss and ``result_error`` until the clear has started.
-Constrain the block with the MBIST constraints for timing of this mode.
+The interface document gives the run time under "Memory BIST". Most of the run is March C- on all nine
+macros in parallel, and the clear of the banks follows it. mbist_busy falls when the clear starts, so step 2
+can end while the clear still keeps the command port closed. A command or a clear in progress at the start
+delays the run. The copies run independently, so you can start every copy on a ring before you poll the
+first. The table and the stash are lost in every run, and lookups are answered with a miss and
+``result_error`` until the clear has started. Constrain the block with the MBIST constraints for timing of
+this mode.
 
 Register ring
 -------------

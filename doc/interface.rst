@@ -263,9 +263,11 @@ Command port
 ------------
 
 A command is transferred at a rising edge of ``core_clk`` at which ``cmd_valid`` and ``cmd_ready`` are both
-high. You may hold ``cmd_valid`` high with a stable command until the transfer. ``cmd_ready`` comes from a
-register and is never high at two consecutive edges. The engine takes one command at a time, so after a
-transfer ``cmd_ready`` stays low at least until the edge at which that command's status is sampled.
+high, and the block takes only what is on the pins at that edge. You may hold ``cmd_valid`` high with a
+stable command until the transfer, and you may also lower ``cmd_valid`` or change the command at any edge
+without a transfer. ``cmd_ready`` comes from a register and is never high at two consecutive edges. The
+engine takes one command at a time, so after a transfer ``cmd_ready`` stays low at least until the edge at
+which that command's status is sampled.
 ``cmd_ready`` is also low while a clear of the banks is pending or running, from the MBIST start request
 until the clear after the run has ended, from the edge at which a stash retry commits until that retry has
 finished, and while the port is closed by a reset.
@@ -428,7 +430,12 @@ and it retries every entry then in the stash once, oldest first. A retry is an i
 exists check, so it never changes a key's action pointer. If it finds a place, the moves run, the entry is
 written to the table, and the stash slot is removed only after that write has taken effect. If it does not,
 the entry stays and the next one is tried. A retry sends no status. The round is over when STATUS.engine_busy
-reads 0, and STATUS.stash_count then shows the entries that remain.
+reads 0, and STATUS.stash_count then shows the entries that remain. While the key port keeps its rule, each
+retry ends within 2,000 core cycles of its start, as an insert does.
+
+The engine reads retry_enable once, as the round starts, and a change of the bit does not stop a round that
+has started. A CONTROL write during a round therefore changes only later rounds. Whether a write near the
+delete's status applies to that round is free.
 
 A command preempts a retry that has not yet committed. ``cmd_ready`` can first rise at that same edge, and a
 command transferred then drops the round before any retry starts. A table manager that keeps commands back to
@@ -484,14 +491,15 @@ The node forwards every word that it does not consume with a fixed delay. A word
 at edge *n* + 2.
 
 An enumerate frame gives the node its number. The node takes the number in the frame, also from any later
-enumerate frame, and forwards the frame with the number plus one. Until it has a number after a ring reset,
-the node forwards reads, writes and responses unchanged.
+enumerate frame, and forwards the frame with the number plus one modulo 256 (a node given 255 forwards 0)
+and bits 5:0 of the header unchanged. Until it has a number after a ring reset, the node forwards reads,
+writes and responses unchanged.
 
 A read or write whose header carries the node's own number is consumed, so ``ring_out_valid`` stays low in
 its place. The node performs the access in the core domain and then sends a response frame of three
 consecutive words. If the node samples the last word of the request at edge *n*, the next node samples the
-response header at edge *n* + 11 at the earliest and *n* + 17 at the latest. The response data is zero for
-a write and whenever the response status is not 0.
+response header at edge *n* + 11 at the earliest and *n* + 17 at the latest. A response with status 1 can
+come from *n* + 3. The response data is zero for a write and whenever the response status is not 0.
 
 A gap inside a frame drops the rest of the frame at this node, so a write that is cut off never reaches the
 registers and gets no response. A word that arrives while the node sends its three response words is
@@ -509,7 +517,8 @@ Registers
 
 Registers are 32 bits wide with a 6-bit word address. Each read or write is done whole in one core cycle,
 so a counter is never read in two halves. Writes to read-only registers are ignored and answered with
-status 0. Addresses not listed are answered with status 2.
+status 0. Addresses not listed are answered with status 2. Bits that the table does not name read 0
+(CONTROL 31:3, STATUS 31:12 and 7:6, MBIST_FAIL 31:9, and bits 30:8 of MBIST_ADDR0 to MBIST_ADDR8).
 
 .. list-table::
    :header-rows: 1
@@ -623,34 +632,32 @@ into the way. The stuck bit then corrupts the entry, so its insert answers ``don
 key miss with ``result_error`` high.
 
 For each macro the controller keeps a fail bit and the address of the first read in the run that returned
-a wrong word. Read the results once STATUS.mbist_busy is 0 and STATUS.mbist_done is 1. A write of
-mbist_start while a run is in progress is ignored. The contents of the table and the stash are lost in
-every run.
+a wrong word. Read the results once STATUS.mbist_busy is 0 and STATUS.mbist_done is 1. STATUS.mbist_busy is
+1 from the start request until the engine starts the clear, and a write of 1 to mbist_start is ignored only
+while it is 1. A start written during the clear after a run begins a new run once that clear has ended.
+The contents of the table and the stash are lost in every run.
 
-Bench run ``mbist`` measured the run time at the ports. While the command port is idle, ``cmd_ready`` is
-high at every second edge, so the start is the first edge at which it stays low where it was due high. The
-end is the first edge at which a STATUS read returns mbist_done set. The testbench takes it as one edge after
-the sample of the first lookup that the block lets through, and checks that its STATUS reads, about 100
-cycles apart, agree. The table gives the cycles from the start. The write's response reached the ring
-master 71 to 73 cycles after the start.
+While the command port is idle, ``cmd_ready`` is high at every second edge, so the start of a run is the
+first edge at which it stays low where it was due high. The table gives the run time in edges from the
+start, with the command port idle and lookups in two of three cycles. Each figure is the first edge at
+which the new value is sampled, and which of the two applies depends on the phase of ``cmd_ready`` at the
+start.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
-   * - Run
-     - STATUS.mbist_done set
-     - ``cmd_ready`` high again
-   * - Clean run, lookups in two of three cycles
-     - 5,131 to 5,132
-     - 5,391
-   * - Nine runs, each with a stuck bit in one macro, lookups in every cycle
+   * - Event
+     - Edge after the start
+   * - STATUS.mbist_done set
      - 5,132 or 5,133
+   * - ``cmd_ready`` high again, 259 edges later
      - 5,391 or 5,392
 
-The clean run gives a range because its lookups leave a gap at the end of the block, and the spread of one
-cycle in the other runs is the phase of ``cmd_ready`` at the start. A run that is requested while a command
-or a clear is in progress waits for it to end, so it takes longer.
+Lookups sampled up to two edges before the edge at which STATUS.mbist_done is first sampled set are
+blocked, and later ones are served as during the clear. In bench run ``mbist`` the write's response reached
+the ring master 71 to 73 cycles after the start. A run that is requested while a command or a clear is in
+progress waits for it to end, so it takes longer.
 
 Reset
 -----
@@ -671,13 +678,14 @@ setup time after the pin changes.
      - Behaviour
    * - Pin falls
      - The internal reset asserts after edge 2. Transfers at edges 1 and 2 are taken into registers that the
-       reset then clears, so they end without a result or status. A result or status whose register is
-       loaded at edge 1 or 2 still appears, and no later one does. Lookups and a command in flight end
-       without a result or status.
+       reset then clears, so they end without a result or status. A ring word sampled at edge 1 that the
+       node does not consume is still forwarded, and no word sampled later is. A result or status whose
+       register is loaded at edge 1 or 2 still appears, and no later one does. Lookups and a command in
+       flight end without a result or status.
    * - Pin low
-     - The domain's ports are closed. ``key_valid``, ``cmd_valid`` and ``ring_in_valid`` are ignored, and
-       ``result_valid``, ``status_valid``, ``cmd_ready`` and (for the ring) ``ring_out_valid`` are low from
-       edge 3.
+     - The domain's ports are closed. ``key_valid``, ``cmd_valid`` and ``ring_in_valid`` are ignored.
+       ``cmd_ready`` is sampled low at edge 3 and later, and ``result_valid``, ``status_valid`` and (for
+       the ring) ``ring_out_valid`` from edge 4.
    * - Pin rises
      - Transfers at edges 1 to 4 are ignored. Edge 5 is the first at which ``key_valid`` (core) or
        ``ring_in_valid`` (ring) is accepted.

@@ -218,8 +218,8 @@ cycle.
 
 The node sends its three response words on ``ring_out`` itself. Under the one-access rule no word arrives
 while it does, and one that does arrive is dropped. A gap inside a frame drops the rest of that frame, so
-a write that is cut off never reaches the registers. In the best case the next node samples the response
-header 11 ring cycles after the node sampled the last word of the request.
+a write that is cut off never reaches the registers. The interface document gives the response times under
+"Register ring".
 
 The counter events come from across the block, so ``csr_file`` registers them on entry and every counter
 lags its event by one cycle.
@@ -237,9 +237,8 @@ backgrounds x 10 operations x 256 addresses = 5,120 cycles. Each wrapper compare
 the controller keeps a fail bit and the first failing address for each macro. The selects stay switched for
 3 more cycles until the last fail bit is registered. Lookups stay blocked until the engine's clear has
 started, because the banks hold March data that would read as valid entries. The 6-cycle wait, the 4-cycle
-block, the March, the 3 cycles of drain and the 256-cycle clear add up to 5,389 cycles. Bench run ``mbist``
-measured 5,391 core cycles from the first ``cmd_ready`` pulse that the hold suppresses to ``cmd_ready`` high
-again after the clear, with mbist_done set after 5,131 to 5,132 of them. The few cycles above the sum are
+block, the March, the 3 cycles of drain and the 256-cycle clear add up to 5,389 cycles. The run time at
+the ports, given in the interface document under "Memory BIST", is a few cycles longer because of the
 register stages in the handshakes between the controller, the engine and the command port.
 
 Units
@@ -334,8 +333,8 @@ Total                                                                   44 ns
 
 A core reset alone needs less (two core synchronizer edges, the reset flag, and about 24 ns for the flag
 to reach the ring side), and the six-stage lookup pipeline is cleared by the first edge with the reset
-high. The minimum of 128 ns is about three times the longest sequence, which leaves room for a ring clock
-that is slow or starts late in the reset.
+high. The minimum of 128 ns is about three times the longest sequence, which leaves room for a slow ring
+clock. The minimum counts only while both clocks run, so a clock that starts late lengthens the reset.
 
 Modes
 -----
@@ -818,10 +817,10 @@ Modes and resets
 In shift mode every gate is open, as every other gate of the block, so every macro is clocked in every
 shift cycle with whatever enable the scanned registers give. The macros are not part of the scan test, and
 their contents are undefined after shifting, as in release 1.x. In capture each gate follows its enable, so
-the captured state is the functional one. In MBIST the bank gate's enable is the wrapper's selected enable,
-which is the March's, and the queue's gates take the March's read and write enables, so every March
-access gets its edge and the compare one cycle later sees its data. Queue addresses 128 to 255 of the
-March get no edge, as they got no access before.
+the captured state is the functional one. In MBIST the bank gate is open whenever the BIST select is set,
+and the queue's gates take the March's read and write enables, so every March access gets its edge and
+the compare one cycle later sees its data. Queue addresses 128 to 255 of the March get no edge, as they
+got no access before.
 
 None of the new gates has the reset in its enable, because nothing behind them is reset: the macros and
 the slice and stage 1 registers have no reset. A reset that starts in mid-traffic stops the macro accesses
