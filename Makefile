@@ -82,14 +82,17 @@ model:
 # patches can no longer change, and coverage and mutants gave the same
 # verdict on every landing since each was released. The grade's placement
 # is left to make signoff, since release 2.0's runs the same stage scripts
-# with the same settings.
+# with the same settings. ECO 3 gets its bench, and its testbench is run
+# on release 2.0's RTL, where it must fail.
 R2_EARLY_OUT := build/signoff/nadir_emt_r2.early
 
-ci: eco1-src eco2-src r2-src
+ci: eco1-src eco2-src r2-src eco3-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/nadir_emt_eco1.ci
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/nadir_emt_eco2.ci
 	signoff run $(R2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/nadir_emt_r2.ci
+	signoff run $(ECO3_CONFIG) --only lock,design,bench --out build/signoff/nadir_emt_eco3.ci
+	$(MAKE) eco3-bench-case
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 	$(CHECK_FLOORPLAN)
@@ -125,7 +128,8 @@ include tests/checks/checks.mk
 # (the layout of the flow's stages and its ECO round), release 1.1 (ECO 1
 # on that layout), the 1 GHz grade (its own layout of release 1.1's RTL,
 # grade1g/grade1g.mk), release 1.3 (ECO 2 on the grade's layout), release
-# 2.0 (its own layout, release2/release2.mk) and release 2.1 (release 2.0's
+# 2.0 (its own layout, release2/release2.mk), release 2.0.1 (ECO 3 on
+# release 2.0's layout, eco/eco3/eco3.mk) and release 2.1 (release 2.0's
 # placement with its own clock tree, route and ECO round,
 # release21/release21.mk). flow/signoff_lanes.sh runs the layouts and the
 # sign-off of each level in three lanes, so that no more than two detailed
@@ -176,3 +180,6 @@ include release2/release2.mk
 
 # Release 2.1, release 2.0 on a new clock tree, route and ECO round
 include release21/release21.mk
+
+# ECO 3 on release 2.0
+include eco/eco3/eco3.mk

@@ -85,6 +85,8 @@ lane_b() {
   step B r2-skew
   step B r2-handoff
   mark r2-layout
+  step B eco3
+  step B eco3-handoff
   step B grade1g
   step B grade1g-handoff
   step B eco2
@@ -93,6 +95,8 @@ lane_b() {
   step B signoff-r2-900
   step B signoff-eco2
   step B signoff-eco2-900
+  step B signoff-eco3
+  step B signoff-eco3-900
   wait_for B eco1
   step B signoff-grade1g
 }
@@ -104,7 +108,7 @@ lane_s() {
 
 # Copies, derived sources and flow folders, made once before the lanes
 # Their rules write fixed file names, which two makes at once would share.
-for target in eco1-src eco2-src r2-src grade1g-src grade1g-root r2-root r21-root check-power-sources; do
+for target in eco1-src eco2-src r2-src eco3-src grade1g-src grade1g-root r2-root r21-root check-power-sources; do
   step prep $target
 done
 if [ -e "$lane_dir/prep.status" ]; then
