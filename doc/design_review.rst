@@ -632,3 +632,52 @@ C-7 made there was wrong, as its row says.
      - None
      - None beyond C-2.
      - Sign-off clock-pin slew at TT. ``probe_slew.tcl`` with ``PROBE_CORNER=typical`` on the final layout.
+
+ECO 3 (release 2.0.1) changes what ``cmd_ready`` shows at the pin during a core reset, so the block's
+outputs were worked through against the interface's Command port and Reset sections, release 2.0's RTL and
+the reset synchronizer's structure. Findings E3-1 to E3-4 are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E3-1
+     - The port is idle, so ``cmd_ready`` is high at every second edge, and ``core_rst_n`` falls where
+       ``cmd_ready`` is high at edge 1 and low at edge 2. The ready register loads at edge 2, before the
+       synchronized reset asserts, so ``cmd_ready`` is high at edge 3. An insert offered there is
+       transferred, the reset clears it from the pin registers, and no status comes. A table manager that
+       counts on one status for every transfer waits for ever.
+     - High
+     - Fixed in release 2.0.1 (ECO 3). The pin is the ready register ANDed with the inverse of the
+       synchronized reset, so it is low at edge 3 and at every later edge while the pin is low.
+     - ``reset_core`` on ECO 3's patched copy (the case above, ``cmd_ready`` checked at edges 1 to 4, no
+       status, the key missing after the clear) and the testbench's port check of ``cmd_ready`` from edge 3
+       of every core reset in every run. ``make eco3-bench-case`` runs the same testbench on release 2.0's
+       RTL, where 7 of the 12 runs fail on ``cmd_ready`` and on nothing else.
+   * - E3-2
+     - The mend that loads the ready register low at edge 2 from the synchronizer's first stage. The first
+       stage then feeds the second stage and the ready register's D logic, so its resolution time is
+       shared with that logic, and sign-off's crossings check rejects the structure.
+     - Medium
+     - Not used. The pin is gated from the synchronizer's second stage, which may feed logic.
+     - Crossings check on a netlist of that mend (run ``e3_tap``), failing on ``reset/core_rst_n``
+   * - E3-3
+     - Outputs other than ``cmd_ready``. ``result_valid``, ``status_valid`` and ``ring_out_valid`` deliver
+       a result, a status or a ring word and take nothing, and a register loaded at edge 2 still shows at
+       edge 3, from work that ended before the reset. The key and ring inputs have no ready, and their
+       ports close at the same edges as before. No other output offers to take a transfer.
+     - None
+     - None. The interface's Reset table gives the edges of each output.
+     - ``reset_core``, ``reset_ring``, ``reset_both`` (port checks of every output after every reset)
+   * - E3-4
+     - ``cmd_ready`` no longer comes straight from a register. Its output budget now also covers the path
+       from the synchronizer's second stage through the reset's buffer tree, and the pin can pulse high
+       after edge 2 of a core reset where the register rises as the reset arrives.
+     - Low
+     - The integration notes give the pulse, and the receiver samples the pin at ``core_clk`` edges only.
+     - Sign-off slack on ``cmd_ready`` at both clocks, ECO 3's timing of the port (``runs/020_eco3.rst``)

@@ -86,7 +86,9 @@ if a pin differs from the layout in name, direction, layer or position.
 Pins
 ----
 
-Every data pin is registered right at the pin, and every output comes straight from a register.
+Every data pin is registered right at the pin, and every output but ``cmd_ready`` comes straight from a
+register. ``cmd_ready`` passes one gate that holds it low while the core domain is in reset. It can
+pulse for a few tens of picoseconds after edge 2 of a core reset, so sample it only at ``core_clk`` edges.
 
 =================================================== ======= ================================================
 Pins                                                Side    Position
@@ -540,3 +542,33 @@ not rest on the macro views. Static drop at the new peak is 1.32% at 1.000 ns an
 1.000 ns and 1.17% and 1.48% at 1.111 ns (signoff_r10), against 1.66% and 1.87% for 1.3 at 1 GHz
 (e2_own). The bump sites, straps and polarity are 1.3's, so the chip's grid needs no change, and
 ``make signoff-r2`` copies the IR map into ``build/release2/handoff/ir/``.
+
+ECO 3
+-----
+
+Release 2.0.1 is release 2.0's layout with one change in metal: ``cmd_ready`` is low at every edge at
+which the core domain is in reset, so no command can be transferred once the internal reset has asserted
+(interface, "Reset"). In release 2.0 the pin could be high at edge 3 after ``core_rst_n`` falls, and a
+command taken there got no status. Everything else at the ports is 2.0's, edges 1 and 2 of a reset
+included. The die, keep-out, pins, pin order, bumps, clock tree and every cell with its place are 2.0's,
+so the LEF abstract and the pin table equal 2.0's byte for byte, and the same layout is signed off at
+1.000 ns and at 1.111 ns. A chip takes 2.0.1 by exchanging the GDS, netlist, SPEF and Liberty views for
+2.0's:
+
+============== ============================================ ============================== ==================
+Level          Layout                                       Built into                     Committed under
+============== ============================================ ============================== ==================
+2.0.1          ``build/eco3/nadir_emt/7_eco.odb``           ``build/eco3/handoff/``        ``views/eco3/``
+============== ============================================ ============================== ==================
+
+``make eco3-handoff`` writes the 1 GHz views and the constraints of every mode at 1.111 ns into
+``900mhz/`` beside them, as for 2.0, and ``make signoff-eco3`` copies the IR map into ``ir/``.
+
+The pin now comes from the ready register through one NOR2 that the synchronized reset holds low. Its
+clock-to-output arc grows by up to 68.3 ps at SS and 63.1 ps at FF (506.0 ps against 437.6 ps at SS at the
+first load), and the port still meets its budget with 157.0 ps of setup at SS at 1.000 ns. Where the
+register rises at edge 2 of a core reset, the pin pulses high after that edge until the reset reaches the
+gate, for up to 24.8 ps at SS and 38.9 ps at FF, and is low again long before edge 3. Sample ``cmd_ready``
+at ``core_clk`` edges only, as the interface's timing gives it. The other arcs move by less than 2 ps,
+apart from the scan and reset outputs, whose clock-to-output grows by up to 13.7 ps through the reset tree
+that the gate now loads. Power, the IR map and the clock insertion delays are 2.0's.

@@ -7,7 +7,8 @@ manager changes the contents through the command port, and you reach configurati
 BIST through the register ring. This document gives everything that can be seen at the ports and
 registers. The architecture behind it is described in the specification (``doc/specification.rst``).
 
-Every data input is captured by a register at the pin, and every output comes straight from a register.
+Every data input is captured by a register at the pin, and every output but ``cmd_ready`` comes straight from
+a register. ``cmd_ready`` is its register gated low by the synchronized core reset (see `Reset`_).
 All ports except the ring and the clocks belong to the ``core_clk`` domain.
 
 Ports
@@ -265,9 +266,9 @@ Command port
 A command is transferred at a rising edge of ``core_clk`` at which ``cmd_valid`` and ``cmd_ready`` are both
 high, and the block takes only what is on the pins at that edge. You may hold ``cmd_valid`` high with a
 stable command until the transfer, and you may also lower ``cmd_valid`` or change the command at any edge
-without a transfer. ``cmd_ready`` comes from a register and is never high at two consecutive edges. The
-engine takes one command at a time, so after a transfer ``cmd_ready`` stays low at least until the edge at
-which that command's status is sampled.
+without a transfer. ``cmd_ready`` comes from a register through one gate and is never high at two
+consecutive edges. The engine takes one command at a time, so after a transfer ``cmd_ready`` stays low at
+least until the edge at which that command's status is sampled.
 ``cmd_ready`` is also low while a clear of the banks is pending or running, from the MBIST start request
 until the clear after the run has ended, from the edge at which a stash retry commits until that retry has
 finished, and while the port is closed by a reset.

@@ -73,7 +73,8 @@ Insertion engine
 The engine owns the command port, the stash, the search queue and the move sequencer, and it serves one
 command at a time. ``cmd_ready`` comes from a register and is never high at two consecutive edges, because
 the engine sees a command only one cycle after it passes the pin register. One command every two cycles is
-still far more than the table manager needs.
+still far more than the table manager needs. A gate between the register and the pin holds ``cmd_ready``
+low while the synchronized core reset is asserted (see "ECO 3").
 
 An insert first reads both candidate buckets and compares the stash, and answers ``exists`` if the key is
 present. Otherwise it writes the first free way, table 0 first. Delete and modify read the same buckets and
@@ -901,6 +902,28 @@ non-default rule of double spacing, and release 2.0's gated branches have 174 su
 clock-gate and clock-buffer pins in the rows. The round keeps every clock wire as the route stage made it,
 so its route takes those rules off and holds the clock wires to the default rules, which they meet and
 which the sign-off deck checks (``ECO_ROUTE_CLOCK_RULES``).
+
+ECO 3
+-----
+
+Release 2.0.1 is release 2.0's layout with one functional change made in metal alone: ``cmd_ready`` is low
+at every edge at which the core domain is in reset. In release 2.0 the ready register still loads at edge 2
+of a core reset, because the synchronized reset asserts only after that edge, so the pin could be high at
+edge 3. A command transferred there was cleared by the reset and never got a status. The pin is now the
+ready register ANDed with the inverse of the synchronized reset, and the engine and the port's own logic
+still read the register, so everything else at the ports, edges 1 and 2 included, is as in release 2.0.
+The RTL change is ``eco/eco3/rtl.patch`` on release 2.0's sources.
+
+The register cannot be loaded low at edge 2 instead. Only the synchronizer's first stage holds the reset at
+that edge, and a first stage must feed its second stage and nothing else, or its resolution time is shared
+with other logic. ``cmd_ready`` therefore comes from its register through one gate, and its output budget
+now also covers the path from the synchronizer's second stage through the reset's buffer tree.
+
+In the netlist the port buffer of ``cmd_ready`` takes NOR2(INV(ready), reset) from an ``INVx2`` and a
+``NOR2x1`` of the spare group nearest to it, with the reset from the nearest buffer of the synchronized reset's
+tree. The ECO script finds the register, the synchronizer and the reset tree from the port pins and the
+connectivity, and names no instance or net of the netlist. No cell is added, removed, resized or moved, and
+the fill stays. The run record of ECO 3 gives the cells, nets, masks and timing.
 
 Protocol model
 --------------

@@ -94,7 +94,15 @@ r21_try2    9173b45  sign-off     +16.2    0        +9.4      0         1       
 r21_900_try 9173b45  sign-off 900 +127.2   0        +9.4      0         1       4,841      018_release_2_1.rst
 r21_route3  ddfde26  routed       n/a      n/a      n/a       0         0       not read   018_release_2_1.rst
 r21_cts3    ddfde26  clock tree   +9.8     0        +6.9      n/a       n/a     not read   018_release_2_1.rst
-size_bound  HEAD     size check   n/a      n/a      n/a       n/a       n/a     n/a        019_size_bound.rst
+size_bound  149c870  size check   n/a      n/a      n/a       n/a       n/a     n/a        019_size_bound.rst
+r2_rebuild  d96bb75  routed       +15.6    0        +13.8     n/a       0       4,848      020_eco3.rst
+e3_tap      d96bb75~ crossings    n/a      n/a      n/a       n/a       n/a     n/a        020_eco3.rst
+e3_e1       d96bb75~ ECO metal    -90.5    -90.5    +13.8     n/a       0       4,848      020_eco3.rst
+eco3        d96bb75  ECO metal    +15.6    0        +13.8     n/a       0       4,848      020_eco3.rst
+e3_func     d96bb75  bench        n/a      n/a      n/a       n/a       n/a     n/a        020_eco3.rst
+e3_signoff  d96bb75  sign-off     +15.6    0        +4.4      0         0       4,848      020_eco3.rst
+e3_rec      d96bb75  sign-off     +15.6    0        +4.4      0         0       4,848      020_eco3.rst
+e3_900_rec  d96bb75  sign-off 900 +126.6   0        +4.4      0         0       4,848      020_eco3.rst
 release_1_3 5c07997  release bars +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
@@ -173,3 +181,11 @@ r21`` in a clean clone of 9173b45, and its sign-off at both clocks (``make signo
 ``signoff-r21-900``) before its views were committed. ``r21_route3`` is the route stage again on the
 second layout's clock tree with V1 blocked around the clock gates' pin vias (its timing was not read), and
 ``r21_cts3`` the clock tree of ddfde26 on the same placement.
+``r2_rebuild`` is ``make r2-skew`` at d96bb75 in a build folder that started empty, which gave release 2.0's
+layout again (its LEF abstract and pin table equal ``views/r2``). ``e3_tap`` is the crossings check on the
+synthesized netlist of the first-stage mend (``tests/cases/eco3_first_stage.patch``), without placement.
+``e3_e1`` is ECO 3's first edit, which took the reset from the nearest leaf of its tree, and ``eco3`` is
+``make eco3`` at d96bb75 (timing from ``eco/eco3/timing.tcl``). ``e3_func`` is the bench, coverage and
+mutants on ECO 3's patched copy, ``e3_signoff`` is ``make signoff-eco3`` and ``signoff-eco3-900``
+(SIGNOFF FAIL on the record check alone, before the rows were written, and every own check passing), and
+``e3_rec`` and ``e3_900_rec`` are ``signoff run --record`` on the same layout (hold column: shift at FF).

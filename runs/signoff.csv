@@ -84,6 +84,40 @@ nadir_emt_eco2_900,setup_slack_ns,0.126912
 nadir_emt_eco2_900,synth_cells,25903
 nadir_emt_eco2_900,timed_endpoints,27927
 nadir_emt_eco2_900,wire_length_um,361774
+nadir_emt_eco3,bench_insert_cycles,46
+nadir_emt_eco3,bench_lookups_lost,0
+nadir_emt_eco3,bench_steady_end_ns,41827.5
+nadir_emt_eco3,bench_steady_start_ns,23746.5
+nadir_emt_eco3,cell_area_um2,4847.63
+nadir_emt_eco3,core_area_um2,30737
+nadir_emt_eco3,die_area_um2,31503.1
+nadir_emt_eco3,excepted_endpoints,244
+nadir_emt_eco3,exceptions,13
+nadir_emt_eco3,hold_slack_ns,0.004373
+nadir_emt_eco3,max_delays_ns,1
+nadir_emt_eco3,period_ns,1
+nadir_emt_eco3,power_mw,29.4902
+nadir_emt_eco3,setup_slack_ns,0.015622
+nadir_emt_eco3,synth_cells,27426
+nadir_emt_eco3,timed_endpoints,28000
+nadir_emt_eco3,wire_length_um,396784
+nadir_emt_eco3_900,bench_insert_cycles,44
+nadir_emt_eco3_900,bench_lookups_lost,0
+nadir_emt_eco3_900,bench_steady_end_ns,45847.1
+nadir_emt_eco3_900,bench_steady_start_ns,26550.1
+nadir_emt_eco3_900,cell_area_um2,4847.63
+nadir_emt_eco3_900,core_area_um2,30737
+nadir_emt_eco3_900,die_area_um2,31503.1
+nadir_emt_eco3_900,excepted_endpoints,244
+nadir_emt_eco3_900,exceptions,13
+nadir_emt_eco3_900,hold_slack_ns,0.004373
+nadir_emt_eco3_900,max_delays_ns,1.111
+nadir_emt_eco3_900,period_ns,1.111
+nadir_emt_eco3_900,power_mw,26.6129
+nadir_emt_eco3_900,setup_slack_ns,0.126622
+nadir_emt_eco3_900,synth_cells,27426
+nadir_emt_eco3_900,timed_endpoints,28000
+nadir_emt_eco3_900,wire_length_um,396784
 nadir_emt_r2,bench_insert_cycles,46
 nadir_emt_r2,bench_lookups_lost,0
 nadir_emt_r2,bench_steady_end_ns,41827.5
