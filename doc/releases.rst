@@ -5,8 +5,9 @@ Nadir-EMT is built in ASAP7 at 900 MHz and placed 64 times on the switch. Releas
 block, and release 1.1 is ECO 1 on its layout. Release 1.2 is a 1 GHz grade of release 1.1 that drops into
 the same 64 places, and release 1.3 is ECO 2, a metal-only fix made from the grade's spare cells and signed
 off at both clocks. Release 2.0 is release 1.3's function on a new layout with gated clocks, at 28% less
-power, signed off at both clocks. Every release gave SIGNOFF PASS in ``make signoff`` from a clean clone and in
-``signoff run CONFIGURATION --release`` on the same layout.
+power, signed off at both clocks, and release 2.0.1 is ECO 3 on its layout, a metal-only fix of the
+command port's ready during a core reset. Releases 1.0 to 2.0 gave SIGNOFF PASS in ``make signoff`` from a
+clean clone, and every release in ``signoff run CONFIGURATION --release`` on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +46,16 @@ power, signed off at both clocks. Every release gave SIGNOFF PASS in ``make sign
        and the stash compare held still, one new layout for 1 GHz and 900 MHz
      - ``signoff_r10``, all seven configurations
      - ``release_2_0``, ``signoff/nadir_emt_r2.toml``
+   * - 2.0.1
+     - 260132a
+     - ECO 3 in metal on release 2.0's layout: ``cmd_ready`` is low at every edge at which the core domain
+       is in reset. Signed off at 1 GHz and at 900 MHz
+     - not run; ``e3_signoff`` (``make signoff-eco3`` and ``signoff-eco3-900``)
+     - ``rel_2_0_1``, ``signoff/nadir_emt_eco3.toml``
 
 The table of targets below gives every measured figure of releases 1.0 to 1.3 against its target, and the
-section on release 2.0 gives that release's. The README gives the current release's figures beside
-release 2.0's. The sections after the table give the figures that describe one release and the runs that
-made them.
+section on release 2.0 gives that release's. The README gives the current release's figures. The sections
+after the table give the figures that describe one release and the runs that made them.
 
 Targets and results of releases 1.0 to 1.3
 ------------------------------------------
@@ -611,6 +617,33 @@ These items stay open after release 2.0 (README, "Open"):
   margin; three shift-mode inputs hold with +4.4 ps at FF.
 - The port clock skew is 48.8 ps against 50 ps, reached by an ECO that names one leaf buffer.
 - The clock network grew by 0.49 mW; the latest result output comes 166.5 ps later at SS, inside its budget.
+
+Release 2.0.1, ECO 3
+--------------------
+
+Release 2.0.1 is commit 260132a. It is release 2.0's layout with ``cmd_ready`` held low at the pin
+while the synchronized core reset is asserted, made from two of the layout's spare cells (specification,
+"ECO 3"; design review E3-1 to E3-4). In releases 1.0 to 2.0 the ready register still loads at edge 2 of
+a core reset, so the pin could be high at edge 3, and a command transferred there got no status. Its RTL is
+release 2.0's with ``eco/eco3/rtl.patch``, and its testbench release 2.0's with ``eco/eco3/tb.patch``,
+which adds the edge-3 case to ``reset_core`` and checks ``cmd_ready`` from edge 3 of every core reset.
+``make eco3-src`` writes the copy, and ``make eco3-bench-case`` runs the testbench on release 2.0's RTL,
+where it fails on ``cmd_ready`` alone. The run record "ECO 3" gives the edit, the route and the timing.
+
+``make r2-skew`` rebuilt release 2.0's layout in an empty build folder, and its LEF abstract and pin
+table equal ``views/r2`` byte for byte. ``make eco3`` then rewired one ``INVx2`` and one ``NOR2x1`` of
+spare group 9 and routed five nets again with every other net held (0 violations, 74 s). The frozen check
+against 2.0's ``8_skew`` passes on ports, pins, pin order, outline, clock tree and base layers, with no
+cell added, removed, resized or moved and V7 and up unchanged. ``signoff run --record`` gave SIGNOFF PASS
+at 1.000 ns (``e3_rec``) and 1.111 ns (``e3_900_rec``), ``make signoff-eco3`` and ``signoff-eco3-900``
+passed every own check, the standard-cell power check and the four-state check (``e3_signoff``, whose
+sign-off runs failed only the record check before the rows were written), and ``signoff run
+signoff/nadir_emt_eco3.toml --release`` at 260132a gave SIGNOFF PASS with the lock and record checks (run ``rel_2_0_1``, 31 checks passed).
+
+Every figure of the sign-off runs equals release 2.0's at both clocks except at ``cmd_ready``, whose setup
+slack at SS falls from +228.9 to +157.0 ps and whose clock-to-output arc grows by up to 68.3 ps at SS. The
+co-simulation with release 1.3 is not run for this level, because its ``cmd_ready`` differs at edge 3 of a
+core reset by design. One ``make signoff`` over every level with ECO 3 in its lanes has not been run.
 
 Weaknesses that remain
 ----------------------

@@ -92,7 +92,8 @@ because ``runs/signoff.csv`` had no rows for the new configurations, and every o
     SIGNOFF FAIL nadir_emt_eco3 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
 ``signoff run --record`` then wrote the rows and gave SIGNOFF PASS at 1.000 ns (``e3_rec``) and 1.111 ns
-(``e3_900_rec``). The frozen check passes on all 12 items against release 2.0's ``8_skew``, with
+(``e3_900_rec``), and ``signoff run signoff/nadir_emt_eco3.toml --release`` at 260132a, with the rows
+committed, gave SIGNOFF PASS on 31 checks (``rel_2_0_1``). The frozen check passes on all 12 items against release 2.0's ``8_skew``, with
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and ``nets_rerouted`` at 5.
 
 ================================== ===================== =====================
@@ -111,8 +112,8 @@ Bench                              46 cycles an insert   44 cycles an insert
 
 Every figure equals release 2.0's (``r2_rec5``, ``r2_900_rec5``). ``runs/paths_eco3.txt``
 (``flow/worst_paths.py`` on ``e3_rec``) gives the worst setup path of each mode at SS and the worst hold
-path at FF. They are the paths of ``runs/paths_r2.txt``, with the same delays and net capacitances that
-differ by at most 0.005 fF, on nets beside the rerouted ones.
+path at FF. They are the paths of ``runs/paths_r2.txt``, with net capacitances within 0.005 fF and delays within
+0.1 ps of release 2.0's.
 
 What was not run: one ``make signoff`` over every level with ECO 3 in its lanes, and the co-simulation with
 release 1.3, whose ``cmd_ready`` differs at edge 3 of a core reset by design.

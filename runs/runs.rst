@@ -103,6 +103,7 @@ e3_func     d96bb75  bench        n/a      n/a      n/a       n/a       n/a     
 e3_signoff  d96bb75  sign-off     +15.6    0        +4.4      0         0       4,848      020_eco3.rst
 e3_rec      d96bb75  sign-off     +15.6    0        +4.4      0         0       4,848      020_eco3.rst
 e3_900_rec  d96bb75  sign-off 900 +126.6   0        +4.4      0         0       4,848      020_eco3.rst
+rel_2_0_1   260132a  release bars +15.6    0        +4.4      0         0       4,848      020_eco3.rst
 release_1_3 5c07997  release bars +15.9    0        +7.3      0         0       4,492      015_eco2.rst
 =========== ======== ============ ======== ======== ========= ========= ======= ========== ================================
 
@@ -188,4 +189,5 @@ synthesized netlist of the first-stage mend (``tests/cases/eco3_first_stage.patc
 ``make eco3`` at d96bb75 (timing from ``eco/eco3/timing.tcl``). ``e3_func`` is the bench, coverage and
 mutants on ECO 3's patched copy, ``e3_signoff`` is ``make signoff-eco3`` and ``signoff-eco3-900``
 (SIGNOFF FAIL on the record check alone, before the rows were written, and every own check passing), and
-``e3_rec`` and ``e3_900_rec`` are ``signoff run --record`` on the same layout (hold column: shift at FF).
+``e3_rec`` and ``e3_900_rec`` are ``signoff run --record`` on the same layout (hold column: shift at FF). ``rel_2_0_1`` is ``signoff run
+signoff/nadir_emt_eco3.toml --release`` at 260132a (SIGNOFF PASS).
