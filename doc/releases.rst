@@ -630,8 +630,8 @@ which adds the edge-3 case to ``reset_core`` and checks ``cmd_ready`` from edge 
 ``make eco3-src`` writes the copy, and ``make eco3-bench-case`` runs the testbench on release 2.0's RTL,
 where it fails on ``cmd_ready`` alone. The run record "ECO 3" gives the edit, the route and the timing.
 
-``make r2-skew`` rebuilt release 2.0's layout in an empty build folder, and its LEF abstract and pin
-table equal ``views/r2`` byte for byte. ``make eco3`` then rewired one ``INVx2`` and one ``NOR2x1`` of
+``make r2-skew`` rebuilt release 2.0's layout in an empty build folder, and its LEF abstract, both
+Liberty views and pin table (``make r2-handoff``) equal ``views/r2`` byte for byte. ``make eco3`` then rewired one ``INVx2`` and one ``NOR2x1`` of
 spare group 9 and routed five nets again with every other net held (0 violations, 74 s). The frozen check
 against 2.0's ``8_skew`` passes on ports, pins, pin order, outline, clock tree and base layers, with no
 cell added, removed, resized or moved and V7 and up unchanged. ``signoff run --record`` gave SIGNOFF PASS

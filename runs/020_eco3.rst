@@ -44,8 +44,8 @@ shift-mode items of that run failed too, because the netlist had no scan chains,
 Netlist edit and route
 ----------------------
 
-``make r2-skew`` rebuilt release 2.0's layout from an empty build folder; its LEF abstract and pin table
-equal ``views/r2`` byte for byte. ``eco/eco3/netlist.tcl`` finds the ready register from the port buffer of
+``make r2-skew`` rebuilt release 2.0's layout from an empty build folder, and ``make r2-handoff`` wrote
+its LEF abstract, both Liberty views and pin table equal to ``views/r2`` byte for byte. ``eco/eco3/netlist.tcl`` finds the ready register from the port buffer of
 ``cmd_ready`` and the synchronizer from ``core_rst_n``, collects the 37 nets of the synchronized reset's
 buffer tree, and rewires two spare cells of group 9, 5.7 um from the port buffer:
 

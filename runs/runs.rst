@@ -183,7 +183,8 @@ r21`` in a clean clone of 9173b45, and its sign-off at both clocks (``make signo
 second layout's clock tree with V1 blocked around the clock gates' pin vias (its timing was not read), and
 ``r21_cts3`` the clock tree of ddfde26 on the same placement.
 ``r2_rebuild`` is ``make r2-skew`` at d96bb75 in a build folder that started empty, which gave release 2.0's
-layout again (its LEF abstract and pin table equal ``views/r2``). ``e3_tap`` is the crossings check on the
+layout again (``make r2-handoff`` wrote its LEF abstract, both Liberty views and pin table equal to
+``views/r2``). ``e3_tap`` is the crossings check on the
 synthesized netlist of the first-stage mend (``tests/cases/eco3_first_stage.patch``), without placement.
 ``e3_e1`` is ECO 3's first edit, which took the reset from the nearest leaf of its tree, and ``eco3`` is
 ``make eco3`` at d96bb75 (timing from ``eco/eco3/timing.tcl``). ``e3_func`` is the bench, coverage and
